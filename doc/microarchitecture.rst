@@ -172,32 +172,19 @@ the address.
 -----------------
 
 The parser follows the snoop stream with one context per ingress port. It
-emits exactly one descriptor per frame, in frame order per port, one cycle
-after the frame's last snoop word. The arbiter delays its end event by the same
-cycle, so the descriptor is never later than the end event. The descriptor layout is given in the
-following table (``PDESC_*``).
+writes words 0 to 7 of every frame into the header store (4.9.1) and emits
+exactly one descriptor record (4.9.2) per frame, in frame order per port, one
+cycle after the frame's last snoop word. The arbiter delays its end event by
+the same cycle, so the record is never later than the end event.
 
-========== ====================================================================
-Bits       Field
-========== ====================================================================
-272:0      lookup key, upstream in the ``UPREQ`` layout bits 272:0, downstream
-           in the ``DNREQ`` layout bits 80:0 with the rest zero
-277:273    verdict: ``V_TRANSLATE`` (needs a lookup), a drop reason or ``V_PUNT``
-279:278    ingress port
-288:280    ring start word
-296:289    L4 protocol as received
-303:297    L4 offset in bytes from the frame start
-304        fragment
-305        first fragment (offset zero)
-========== ====================================================================
-
-Its other ports are ``sn_*`` (in), ``desc_valid``, ``desc_data[305:0]`` (out, no
-ready: the admission accepts one per cycle), ``port_mac[191:0]`` (own MAC of the
-four ingress ports), ``relay_ipv4[31:0]`` and ``enable``. With each descriptor
-it also emits ``sum_valid``, ``sum_port[1:0]`` and
-``l4_sum[15:0]``, the ones' complement sum of the L4 segment (from the L4 offset
-to the end of the IP packet, Ethernet padding excluded), used for UDP with a
-zero checksum and for ICMP messages.
+Its other ports are ``sn_*`` (in), ``desc_valid`` and ``desc_data[60:0]`` (out,
+no ready: the admission accepts one per cycle), ``hs_wr_en``,
+``hs_wr_addr[7:0]`` and ``hs_wr_data[63:0]`` (out, header store write),
+``port_mac[191:0]`` (own MAC of the four ingress ports), ``relay_ipv4[31:0]``
+and ``enable``. With each record it also emits ``sum_valid``,
+``sum_port[1:0]`` and ``l4_sum[15:0]``, the ones' complement sum of the L4
+segment (from the L4 offset to the end of the IP packet, Ethernet padding
+excluded), used for UDP with a zero checksum and for ICMP messages.
 
 4.4 admission
 -------------
@@ -228,13 +215,18 @@ Bits       Field
 321:306    L4 segment sum from the parser
 ========== ====================================================================
 
-Its ports: ``desc_*``, ``end_*``, ``sum_*`` (in); ``req_valid``, ``req_ready``,
-``req_data`` (out, to the request FIFO); ``res_valid``, ``res_ready``,
-``res_data`` (in, from the result FIFO); ``lookup_epoch_bump`` (in);
-``job_valid[3:0]``, ``job_ready[3:0]``, ``job_data[4*322-1:0]`` and
-``job_sum[4*16-1:0]`` (out, heads of the egress queues, with the sum of the new
-addresses for the checksum update); ``rel_a_*`` (out); ``port_service[3:0]`` (in, egress ports of
-the other side); ``cnt_valid``, ``cnt_index[11:0]`` (out, counter events).
+The ``JOB`` word is assembled in the rebuild from the job beats (4.9.6). The
+admission's ports are ``desc_valid``, ``desc_data[60:0]``, ``end_*``,
+``sum_*`` (in); ``hs_rd_en``, ``hs_rd_addr[7:0]`` (out) and
+``hs_rd_data[63:0]`` (in, header store read, one cycle latency);
+``req_valid``, ``req_ready``, ``req_data[71:0]`` (out, request beats to the
+request FIFO) and ``req_free[9:0]`` (in, the FIFO's free beats seen from the
+write side); ``res_valid``, ``res_ready``, ``res_data[71:0]`` (in, result
+beats from the result FIFO); ``lookup_epoch_bump`` (in); ``job_valid``,
+``job_egress[1:0]``, ``job_data[71:0]`` (out, job beats) and
+``job_done[3:0]`` (in); ``rel_a_*`` (out); ``port_service[3:0]`` (in, egress
+ports of the other side); ``cnt_valid``, ``cnt_index[11:0]`` (out, counter
+events).
 
 4.5 frame_rebuild
 -----------------
@@ -243,7 +235,9 @@ The rebuild takes the head job of any egress queue whose context is free,
 reads the frame from the payload buffer, writes the new Ethernet and IP header,
 fixes the checksums, realigns the payload and streams the frame to the TX
 stream of that egress port, interleaving cells of the four egress contexts. Its
-ports are ``job_*`` (in), ``pb_rd_en``, ``pb_rd_addr``, ``pb_rd_data``,
+ports are ``job_valid``, ``job_egress[1:0]``, ``job_data[71:0]`` (in, job
+beats), ``job_done[3:0]`` (out, one pulse when the frame of a head is
+finished), ``pb_rd_en``, ``pb_rd_addr``, ``pb_rd_data``,
 ``tx_*`` for four ports, ``rel_b_*`` (out), ``own_mac[191:0]`` and
 ``next_hop_mac[191:0]`` of the egress ports, ``mtu[10:0]``, and
 ``cnt_valid[1:0]``, ``cnt_index[23:0]`` (slot 0 translated or the drop reason,
@@ -305,6 +299,151 @@ and the management ports of the lookup pipelines and the exception table.
 Counter events enter through ``cnt_valid[3:0]`` and ``cnt_index[47:0]`` (up
 admission, up rebuild, down admission, down rebuild). Port counters are read
 from the MACs through ``port_cnt_sel`` and ``port_cnt_value[8*48-1:0]``.
+
+4.9 Beat links
+--------------
+
+Every per-packet path between the units of a pipeline, and every crossing
+between ``core_clk``, ``lookup_clk`` and ``sram_clk``, moves a packet's
+fields in beats of at most 72 bits. Addresses never travel as one wide word
+between units. A message is a fixed number of beats for its type and
+direction, sent in consecutive order without gaps on links with no ready, and
+in order with valid and ready on FIFO links. The beat counts per packet are
+held against the cycles per packet in the specification (Rates). The messages
+are given in the following table.
+
+=============================== ========= ============ ==========================
+Message                         Clock     Beats up/dn  Link
+=============================== ========= ============ ==========================
+header store write              core      1 per word   parser to header store
+descriptor record               core      1            parser to admission
+lookup request                  core      5 / 2        admission to request FIFO
+lookup result                   lookup    2 / 5        lookup to result FIFO
+exception request               lookup    2            lookup to exception FIFO
+exception result                sram      2            exception table to FIFO
+job                             core      2 / 5        admission to rebuild
+=============================== ========= ============ ==========================
+
+The eight crossing FIFOs are ``async_fifo`` instances 72 bits wide and 512
+beats deep in two DP16KD each. Each side of a crossing clears its beat count
+while its FIFO is not active (``wr_active`` or ``rd_active`` low), because a
+reset on either side empties the FIFO, so a message is never joined from the
+beats of two.
+
+The address field of a packet is kept in the ``JOB`` order (upstream
+``{dst4, src4}``, 64 bits; downstream ``{dst6, src6}``, 256 bits) and moves as
+address words of 64 bits, word 0 holding bits 63:0. Upstream has one address
+word and downstream four. Unused high bits of a beat are zero.
+
+4.9.1 Header store
+~~~~~~~~~~~~~~~~~~
+
+Each pipeline has a header store of 256 words of 64 bits in block RAM,
+addressed ``{port[1:0], slot[2:0], word[2:0]}``. The parser writes snoop words
+0 to 7 of every frame into the row of its port's current slot. The slot of a
+port advances after each frame whose verdict is ``V_TRANSLATE``, so the words
+of a frame that needs a lookup stay in place until eight later frames of the
+same port have needed one. The admission reads the store to build the lookup
+request. Because translated frames are at least 6 words long (8 upstream), a
+slot is reused no sooner than 48 cycles after its request was issued, and the
+request builder takes at most 6 cycles per request plus its queue.
+
+4.9.2 Descriptor record
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser emits one record per frame, one cycle after the frame's last snoop
+word, in place of the former wide descriptor. The flow hash is the XOR of the
+ten bytes of the flow key (upstream the high 64 bits of the source address and
+the source port, downstream the source address, destination address and
+destination port), which equals the former ``fold8`` of the key. The layout is
+given in the following table (``PREC_*``).
+
+========== ====================================================================
+Bits       Field
+========== ====================================================================
+4:0        verdict: ``V_TRANSLATE`` (needs a lookup), a drop reason or ``V_PUNT``
+6:5        ingress port
+15:7       ring start word
+23:16      L4 protocol as received
+30:24      L4 offset in bytes from the frame start
+31         fragment
+32         first fragment (offset zero)
+35:33      header store slot of the frame
+51:36      lookup port: upstream source port or echo identifier, downstream
+           destination port or echo identifier
+52         port check (always 1 from the parser)
+60:53      flow hash
+========== ====================================================================
+
+4.9.3 Lookup request
+~~~~~~~~~~~~~~~~~~~~
+
+The admission issues a request when the record arrives (as before) and queues
+a command ``{port, slot, tag, epoch, lookup port, port check}`` for its
+request builder. The builder reads the header store words that hold the
+addresses, one per cycle, realigns them to address words and writes the beats
+into the request FIFO. Upstream the addresses start at byte 22, so request
+beat ``k`` (1 to 4) is ``{w[k+1][15:0], w[k+2][63:16]}`` for header words
+``w[2]`` to ``w[6]``. Downstream the addresses start at byte 26, so beat 1 is
+``{w[3][47:0], w[4][63:48]}``. A request is issued only while the FIFO has
+room for the whole message and the command queue has room, otherwise the frame
+is dropped as lookup-lost when it is decided. The beats are given in the
+following table. The lookup side rebuilds the ``UPREQ`` or ``DNREQ`` word from
+them.
+
+====== ========================================================================
+Beat   Bits
+====== ========================================================================
+0      7:0 tag, 11:8 epoch, 27:12 lookup port, 28 port check
+1 to 4 upstream: source address bits 127:64, 63:0, then destination address
+       bits 127:64, 63:0, each in 63:0
+1      downstream: ``{src4, dst4}`` in 63:0 (``DNREQ`` bits 63:0)
+====== ========================================================================
+
+4.9.4 Lookup result
+~~~~~~~~~~~~~~~~~~~
+
+The lookup side splits its ``UPRES`` or ``DNRES`` word into a header beat and
+the address words, and every result carries all its beats whatever the
+verdict. The admission takes the header beat, picks a free address slot for a
+translated result and writes the address words into its address store, 64 rows
+of 64 bits in block RAM addressed ``{slot[3:0], word[1:0]}``. A result is
+paired with its frame when its last beat has been stored.
+
+====== ========================================================================
+Beat   Bits
+====== ========================================================================
+0      4:0 verdict, 12:5 rule_id, 20:13 tag, 24:21 epoch, 25 exception hit
+1 to N address word 0 to N - 1 in 63:0 (N = 1 up, 4 down)
+====== ========================================================================
+
+4.9.5 Exception request and result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``EXREQ`` (85 bits) and ``EXRES`` (74 bits) words are sent in two beats,
+beat 0 holding bits 71:0 and beat 1 the rest from bit 0. The lookup pipeline
+and the exception table keep their word interfaces, and the beat split and
+join sit beside each of them in ``relay_core``.
+
+4.9.6 Job
+~~~~~~~~~
+
+The admission sends a job as a header beat and the address words read from its
+address store, on consecutive cycles, with the egress port beside each beat
+(``job_egress[1:0]``) and no ready. It sends a job only to an egress port whose
+head register in the rebuild is free: the rebuild pulses ``job_done[e]`` when
+it has finished the frame of head ``e``, and the admission counts a head busy
+from the first beat of a job until that pulse. The rebuild assembles the
+``JOB`` word in the head register of the egress port, forms the ones'
+complement sum of the 16-bit halves of the address field (``job_sum``) and
+starts the frame when both are complete.
+
+====== ========================================================================
+Beat   Bits
+====== ========================================================================
+0      ``JOB`` bits 49:0 in 49:0, L4 segment sum in 65:50
+1 to N address word 0 to N - 1 in 63:0 (N = 1 up, 4 down)
+====== ========================================================================
 
 5 Latency Budget
 ================

@@ -404,6 +404,41 @@ A 64-byte IPv4 frame becomes a 66-byte IPv6 frame, so the downstream ingress
 downstream admission accepts the full ingress rate, keeps every IPv6 link
 busy, and drops the excess at admission as egress_congested.
 
+7.1 Cycle budget per interface
+------------------------------
+
+No per-packet interface moves a whole packet descriptor in one cycle. Each
+pipeline carries at most 5.95 M packets/s, which leaves 16.8 ``core_clk``
+cycles, 12.6 ``lookup_clk`` cycles and 21.0 ``sram_clk`` cycles per packet, and
+a per-port path carries at most 1.488 M frames/s, 67.2 ``core_clk`` cycles per
+frame. The beats per packet of each interface (their formats are in the
+microarchitecture document, Beat links) are held against these cycles in the
+following table. Load is beats per packet over cycles per packet.
+
+=============================================== ======= ========== ======= ============
+Interface                                       Clock   Beats      Cycles  Load
+=============================================== ======= ========== ======= ============
+MAC RX stream, one port, 64-byte frames         core    8          67.2    12%
+arbiter to payload buffer and parser            core    8          16.8    48%
+parser to header store                          core    8          16.8    48%
+parser to admission, record                     core    1          16.8    6%
+admission to request FIFO, up / down            core    5 / 2      16.8    30% / 12%
+request FIFO to lookup, up / down               lookup  5 / 2      12.6    40% / 16%
+lookup to result FIFO, up / down                lookup  2 / 5      12.6    16% / 40%
+result FIFO to admission, up / down             core    2 / 5      16.8    12% / 30%
+lookup to exception request FIFO                lookup  2          12.6    16%
+exception request FIFO to table, each index     sram    2          21.0    10%
+exception table to result FIFO, each index      sram    2          21.0    10%
+admission to rebuild job, up / down             core    2 / 5      16.8    12% / 30%
+rebuild to MAC TX stream, one port, 66 bytes    core    9          68.8    13%
+=============================================== ======= ========== ======= ============
+
+The downstream job path carries at most the IPv6 egress rate (5.81 M/s, 17.2
+cycles), and the request builder reads one header word per cycle, so an
+upstream request occupies it for 5 cycles. Every crossing FIFO holds 512
+beats, more than a hundred messages, so the lookup-lost drop at a full request
+FIFO cannot occur at line rate.
+
 8 Latency
 =========
 

@@ -4,7 +4,8 @@
 
 module async_fifo #(
     parameter WIDTH      = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter RAM_STYLE  = "distributed"
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -12,6 +13,7 @@ module async_fifo #(
     output wire                  wr_ready,
     input  wire [WIDTH-1:0]      wr_data,
     output wire                  wr_active,
+    output wire [DEPTH_LOG2:0]   wr_free,
 
     input  wire                  rd_clk,
     input  wire                  rd_rst,
@@ -24,6 +26,7 @@ module async_fifo #(
 
     localparam PTR_W = DEPTH_LOG2 + 1;
     localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam [PTR_W-1:0] DEPTH_PTR = DEPTH;
 
     // ------------------------------------------------------------------------
     // Reset crossing
@@ -78,7 +81,6 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
 
     // Gray pointers, each read by the other side
     reg [PTR_W-1:0] wr_gray;
@@ -105,10 +107,6 @@ module async_fifo #(
 
     assign wr_ready = wr_active & ~full;
 
-    always @(posedge wr_clk) begin
-        if (wr_fire)
-            mem[wr_addr] <= wr_data;
-    end
 
     always @(posedge wr_clk or posedge wr_side_rst) begin
         if (wr_side_rst) begin
@@ -131,6 +129,27 @@ module async_fifo #(
             full              <= wr_fire ? full_if_write : full_if_hold;
         end
     end
+
+    // Free words seen from the write side, registered. It lags the read
+    // pointer, so it never overstates the room.
+    reg [PTR_W-1:0] rd_bin_seen;
+    reg [PTR_W-1:0] free_q;
+    integer free_bit;
+
+    always @(*) begin
+        rd_bin_seen[PTR_W-1] = sync_rd_gray[PTR_W-1];
+        for (free_bit = PTR_W - 2; free_bit >= 0; free_bit = free_bit - 1)
+            rd_bin_seen[free_bit] = rd_bin_seen[free_bit + 1] ^ sync_rd_gray[free_bit];
+    end
+
+    always @(posedge wr_clk or posedge wr_side_rst) begin
+        if (wr_side_rst)
+            free_q <= {PTR_W{1'b0}};
+        else
+            free_q <= DEPTH_PTR - (wr_bin_1 - 1'b1 - rd_bin_seen) - {{DEPTH_LOG2{1'b0}}, wr_fire};
+    end
+
+    assign wr_free = wr_active ? free_q : {PTR_W{1'b0}};
 
     // ------------------------------------------------------------------------
     // Read pointer and output stages
@@ -195,10 +214,30 @@ module async_fifo #(
         end
     end
 
-    always @(posedge rd_clk) begin
-        if (ram_read)
-            ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
-    end
+    generate
+        if (RAM_STYLE == "block") begin : block_ram
+            (* ram_style = "block" *)
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_fire)
+                    mem[wr_addr] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (ram_read)
+                    ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+        end else begin : lut_ram
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_fire)
+                    mem[wr_addr] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (ram_read)
+                    ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+        end
+    endgenerate
 
     always @(posedge rd_clk) begin
         if (out_load)

@@ -148,6 +148,21 @@
 // ---------------------------------------------------------------------------
 // Parser descriptor and egress job
 // ---------------------------------------------------------------------------
+// Descriptor record (parser to admission)
+`define PREC_VERDICT           4:0
+`define PREC_PORT              6:5
+`define PREC_START             15:7
+`define PREC_PROTO             23:16
+`define PREC_L4_OFFSET         30:24
+`define PREC_FRAG              31
+`define PREC_FIRST_FRAG        32
+`define PREC_SLOT              35:33
+`define PREC_LOOKUP_PORT       51:36
+`define PREC_PORT_CHECK        52
+`define PREC_FLOW              60:53
+`define PREC_W                 61
+
+// Parser descriptor and egress job
 `define PDESC_KEY              272:0
 `define PDESC_VERDICT          277:273
 `define PDESC_PORT             279:278
@@ -172,6 +187,38 @@
 `define JOB_DST6               305:178
 `define JOB_L4_SUM             321:306
 `define JOB_W                  322
+
+// ---------------------------------------------------------------------------
+// Beat links
+// ---------------------------------------------------------------------------
+`define BEAT_W                 72
+`define ADDR_WORD_W            64
+
+`define REQB_TAG               7:0
+`define REQB_EPOCH             11:8
+`define REQB_PORT              27:12
+`define REQB_PORT_CHECK        28
+
+`define RESB_VERDICT           4:0
+`define RESB_RULE              12:5
+`define RESB_TAG               20:13
+`define RESB_EPOCH             24:21
+`define RESB_EXC_HIT           25
+
+`define JOBB_HEAD              49:0
+`define JOBB_L4_SUM            65:50
+
+`define UP_REQ_BEATS           5
+`define DN_REQ_BEATS           2
+`define UP_RES_BEATS           2
+`define DN_RES_BEATS           5
+`define UP_JOB_BEATS           2
+`define DN_JOB_BEATS           5
+`define EX_BEATS               2
+
+// Header store row {port, slot, word}
+`define HS_ADDR_W              8
+`define HS_SLOTS_LOG2          3
 
 // ---------------------------------------------------------------------------
 // Register addresses (32-bit words, 24-bit address)

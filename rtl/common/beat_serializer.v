@@ -1,0 +1,61 @@
+// ============================================================================
+// beat_serializer.v : wide message to 72-bit beats
+// ============================================================================
+
+module beat_serializer #(
+    parameter BEATS = 2
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+    input  wire                  clear,
+
+    input  wire                  in_valid,
+    output wire                  in_ready,
+    input  wire [72*BEATS-1:0]   in_data,
+
+    output wire                  out_valid,
+    input  wire                  out_ready,
+    output wire [71:0]           out_data
+);
+
+    localparam COUNT_W = BEATS > 1 ? $clog2(BEATS) : 1;
+    /* verilator lint_off WIDTHTRUNC */
+    localparam [COUNT_W-1:0] LAST_BEAT = BEATS - 1;
+    /* verilator lint_on WIDTHTRUNC */
+
+    reg [72*BEATS-1:0] message;
+    reg                busy;
+    reg [COUNT_W-1:0]  left;
+
+    wire last = left == 0;
+    wire pop  = busy & out_ready;
+
+    assign in_ready  = !busy && !clear;
+    assign out_valid = busy;
+    assign out_data  = message[71:0];
+
+    // Shift register: beat 0 leaves first, so the output needs no mux
+    always @(posedge clk) begin
+        if (in_valid && in_ready)
+            message <= in_data;
+        else if (pop)
+            message <= message >> 72;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            busy <= 1'b0;
+            left <= {COUNT_W{1'b0}};
+        end else if (clear) begin
+            busy <= 1'b0;
+        end else if (in_valid && in_ready) begin
+            busy <= 1'b1;
+            left <= LAST_BEAT;
+        end else if (pop) begin
+            if (last)
+                busy <= 1'b0;
+            else
+                left <= left - 1'b1;
+        end
+
+endmodule
