@@ -162,7 +162,7 @@
 `define PREC_FLOW              60:53
 `define PREC_W                 61
 
-// Parser descriptor and egress job
+// Lookup key and egress job
 `define PDESC_KEY              272:0
 `define PDESC_VERDICT          277:273
 `define PDESC_PORT             279:278
