@@ -215,18 +215,131 @@ Bits       Field
 321:306    L4 segment sum from the parser
 ========== ====================================================================
 
-The ``JOB`` word is assembled in the rebuild from the job beats (4.9.6). The
-admission's ports are ``desc_valid``, ``desc_data[60:0]``, ``end_*``,
-``sum_*`` (in); ``hs_rd_en``, ``hs_rd_addr[7:0]`` (out) and
-``hs_rd_data[63:0]`` (in, header store read, one cycle latency);
-``req_valid``, ``req_ready``, ``req_data[71:0]`` (out, request beats to the
-request FIFO) and ``req_free[9:0]`` (in, the FIFO's free beats seen from the
-write side); ``res_valid``, ``res_ready``, ``res_data[71:0]`` (in, result
-beats from the result FIFO); ``lookup_epoch_bump`` (in); ``job_valid``,
-``job_egress[1:0]``, ``job_data[71:0]`` (out, job beats) and
-``job_done[3:0]`` (in); ``rel_a_*`` (out); ``port_service[3:0]`` (in, egress
-ports of the other side); ``cnt_valid``, ``cnt_index[11:0]`` (out, counter
-events).
+The ``JOB`` word is assembled in the rebuild from the job beats (4.9.6).
+
+4.4.1 Ports
+~~~~~~~~~~~
+
+The admission has the parameters ``DIRECTION`` and ``QUEUE_DEPTH`` (jobs per
+egress queue, 1 to 3, default 3). Its ports are given in the following table.
+
+====================== ===== ========= =========================================
+Port                   Dir   Width     Function
+====================== ===== ========= =========================================
+clk, rst               in    1         ``core_clk`` and the unit's reset copy
+desc_valid, desc_data  in    1, 61     descriptor record (4.9.2), no ready
+end_*                  in    \-        frame end event (valid, port, start,
+                                       len, error, trunc)
+sum_*                  in    \-        L4 segment sum (valid, port, l4_sum)
+hs_rd_en, hs_rd_addr   out   1, 8      header store read, address
+                                       ``{port, slot, word}``, registered
+hs_rd_data             in    64        header store word, one cycle after
+                                       ``hs_rd_en``
+req_valid, req_data    out   1, 72     request beats, registered
+req_ready              in    1         request FIFO ``wr_ready``
+req_free               in    10        request FIFO ``wr_free``
+req_active             in    1         request FIFO ``wr_active``
+res_valid, res_data    in    1, 72     result beats from the result FIFO
+res_ready              out   1         registered
+res_active             in    1         result FIFO ``rd_active``
+lookup_epoch_bump      in    1         pulse after a lookup or SRAM reset
+port_service           in    4         egress ports of the other side in
+                                       service
+job_valid, job_egress, out   1, 2, 72  job beats, registered, no ready
+job_data
+job_done               in    4         pulse per head when its frame is done
+rel_a_*                out   \-        release of a dropped frame
+cnt_valid, cnt_index   out   1, 12     counter event
+====================== ===== ========= =========================================
+
+4.4.2 Requests
+~~~~~~~~~~~~~~
+
+A record with the verdict ``V_TRANSLATE`` is issued when it arrives, with the
+tag ``{port, seq}`` and the epoch, if the command queue (eight commands) has
+room and ``req_free`` is at least 64. An inactive FIFO reports no free beats,
+so a frame whose record arrives while the lookup side is in reset, or before
+its FIFO is active again, is not issued. A record that is not issued is marked
+lost, and its frame is dropped as lookup_lost when it is decided.
+
+The builder starts a command only while ``req_active`` is high and reads one
+header store word per cycle, ``w[2]`` to ``w[6]`` upstream and ``w[3]`` and
+``w[4]`` downstream, so back-to-back commands take five and two cycles. Each
+word is registered once behind the block RAM before it is realigned. The
+builder does not wait for ``req_ready``, because the issue rule leaves at least
+62 free beats for the at most 36 beats that the queue and the message in
+progress owe, so the FIFO never fills while it is active. While ``req_active`` is low the FIFO is empty, so no
+message is started and the remaining beats of a message in progress are not
+written. The lookup side never receives part of a message.
+
+4.4.3 Lookup loss
+~~~~~~~~~~~~~~~~~
+
+``lookup_epoch_bump`` advances the epoch. Every queued command that the
+builder has not started is dropped, except one issued in the bump cycle,
+which already carries the new epoch. A message that is being written is
+completed, and its result returns with the old epoch and is discarded. A frame
+whose record carries an old epoch is dropped as lookup_lost when it is decided,
+unless its port holds or is taking a result. The crossing FIFOs are reset only
+with the admission or with the lookup side, and a lookup or SRAM reset always
+bumps the epoch, so the frame of a message cut by a FIFO reset is dropped by
+that bump.
+
+Commands already queued wait while the request FIFO is not active, until the
+bump that comes with the reset drops them. As a guard, a command
+must be read before the parser reuses its header store slot, which happens no
+sooner than 48 cycles after its record (4.9.1). When commands have waited 32
+cycles for an inactive FIFO, the admission advances its own epoch exactly as
+for ``lookup_epoch_bump``, so their frames are dropped as lookup_lost and a
+later result of theirs is discarded.
+
+4.4.4 Results
+~~~~~~~~~~~~~
+
+``res_ready`` is registered and is low only while a header of the current
+epoch waits, either for its port, whose park still holds a result, or for one
+cycle when no address slot was free in the cycle before. A header of an old
+epoch is taken in the cycle it is offered, and its address beats are consumed
+and dropped, so an old result never waits behind a parked one. A header in the
+cycle of an epoch bump counts as old, and a result whose last beat has not
+arrived at a bump is cut: its port and slot are given back and its remaining
+beats are consumed unstored, so a result is paired only when all its beats
+arrived in one epoch. A current header
+sets its port busy when it is taken, a translated result takes the lowest free
+slot of the address store, and the park holds the verdict, rule_id, tag and
+epoch from the last beat on. The sixteen slots cover the four parks and twelve
+queued jobs (``QUEUE_DEPTH`` 3). If the result FIFO stops being active inside
+a result, its port and slot are given back.
+
+4.4.5 Jobs
+~~~~~~~~~~
+
+A queue entry holds job beat 0 and the address slot. One job is sent at a
+time. The loader picks the lowest egress queue that holds a job and whose head
+is free, reads the entry and then one address word per cycle, and registers
+each word once behind the block RAM. The next job is picked so that its first
+beat follows the last beat of the job before, so jobs leave every two cycles
+upstream and every five downstream. A head is counted busy from its pick, two
+cycles before the first beat, until ``job_done``. An entry counts in the fill
+of its queue until its last address word has been read, and its slot is
+released then.
+
+4.4.6 Latency
+~~~~~~~~~~~~~
+
+The latencies in ``core_clk`` cycles with an idle builder and loader are given
+in the following table. They are counted from the register stages.
+
+========================================================== ======== ========
+Path                                                       Up       Down
+========================================================== ======== ========
+record at ``desc_valid`` to the last request beat written  10       7
+last result beat taken to its park                         1        1
+last result beat to the first job beat, frame end present  7 to 10  7 to 10
+========================================================== ======== ========
+
+The range of the last row is the wait for the decision rotation over the four
+ingress ports.
 
 4.5 frame_rebuild
 -----------------
@@ -317,7 +430,7 @@ Message                         Clock     Beats up/dn  Link
 =============================== ========= ============ ==========================
 header store write              core      1 per word   parser to header store
 descriptor record               core      1            parser to admission
-lookup request                  core      5 / 2        admission to request FIFO
+lookup request                  core      4 / 2        admission to request FIFO
 lookup result                   lookup    2 / 5        lookup to result FIFO
 exception request               lookup    2            lookup to exception FIFO
 exception result                sram      2            exception table to FIFO
@@ -382,23 +495,27 @@ The admission issues a request when the record arrives (as before) and queues
 a command ``{port, slot, tag, epoch, lookup port, port check}`` for its
 request builder. The builder reads the header store words that hold the
 addresses, one per cycle, realigns them to address words and writes the beats
-into the request FIFO. Upstream the addresses start at byte 22, so request
-beat ``k`` (1 to 4) is ``{w[k+1][15:0], w[k+2][63:16]}`` for header words
-``w[2]`` to ``w[6]``. Downstream the addresses start at byte 26, so beat 1 is
-``{w[3][47:0], w[4][63:48]}``. A request is issued only while the FIFO has
-room for the whole message and the command queue has room, otherwise the frame
-is dropped as lookup-lost when it is decided. The beats are given in the
-following table. The lookup side rebuilds the ``UPREQ`` or ``DNREQ`` word from
-them.
+into the request FIFO. Upstream the addresses start at byte 22, so address
+word ``k`` (0 to 3, source address bits 127:64 and 63:0, then destination
+address bits 127:64 and 63:0) is ``{w[k+2][15:0], w[k+3][63:16]}`` for header
+words ``w[2]`` to ``w[6]``. Downstream the addresses start at byte 26, so the
+address word ``{src4, dst4}`` is ``{w[3][47:0], w[4][63:48]}``.
 
-====== ========================================================================
-Beat   Bits
-====== ========================================================================
-0      7:0 tag, 11:8 epoch, 27:12 lookup port, 28 port check
-1 to 4 upstream: source address bits 127:64, 63:0, then destination address
-       bits 127:64, 63:0, each in 63:0
-1      downstream: ``{src4, dst4}`` in 63:0 (``DNREQ`` bits 63:0)
-====== ========================================================================
+The request header ``H`` holds the tag in bits 7:0, the epoch in 11:8, the
+lookup port in 27:12 and the port check in 28. Upstream the request is the
+four address words with byte ``k`` of ``H`` in bits 71:64 of word ``k``, so it
+takes four beats and the lookup sees the high source bits first. Downstream
+the request is ``H`` in beat 0 followed by the address word in beat 1
+(``DNREQ`` bits 63:0).
+
+The builder holds at least four commands, because four ports can end frames
+in four consecutive cycles while it serves one request in at most six cycles
+(upstream, three downstream). A request is issued only while the command queue
+has room and the FIFO's free count (``req_free``, which lags the reads and
+never overstates the room) is at least 64 beats, which covers the beats owed
+by every queued command, or while the FIFO is empty after a reset (4.4.2).
+Otherwise the frame is dropped as lookup-lost when it is decided. The lookup
+side rebuilds the ``UPREQ`` or ``DNREQ`` word from the beats.
 
 4.9.4 Lookup result
 ~~~~~~~~~~~~~~~~~~~

@@ -422,8 +422,8 @@ MAC RX stream, one port, 64-byte frames         core    8          67.2    12%
 arbiter to payload buffer and parser            core    8          16.8    48%
 parser to header store                          core    8          16.8    48%
 parser to admission, record                     core    1          16.8    6%
-admission to request FIFO, up / down            core    5 / 2      16.8    30% / 12%
-request FIFO to lookup, up / down               lookup  5 / 2      12.6    40% / 16%
+admission to request FIFO, up / down            core    4 / 2      16.8    24% / 12%
+request FIFO to lookup, up / down               lookup  4 / 2      12.6    32% / 16%
 lookup to result FIFO, up / down                lookup  2 / 5      12.6    16% / 40%
 result FIFO to admission, up / down             core    2 / 5      16.8    12% / 30%
 lookup to exception request FIFO                lookup  2          12.6    16%

@@ -4,26 +4,37 @@
 
 COREOUT_BUILD := $(BUILD)/coreout
 COREOUT_RTL   := rtl/core/admission.v rtl/core/frame_rebuild.v rtl/core/rebuild_context.v \
-                 syn/coreout/coreout_top.v
+                 rtl/core/header_store.v syn/coreout/coreout_top.v
 COREOUT_SEED  ?= 1
 
-.PHONY: test-coreout ooc-coreout
+.PHONY: test-coreout ooc-coreout mutants-coreout
 TEST_TARGETS += test-coreout
 
 test-coreout: export PYTHONDONTWRITEBYTECODE = 1
 test-coreout:
 	@mkdir -p $(COREOUT_BUILD)
+	status=0; for d in 0 1; do \
+	    $(PYTHON) tb/coreout/gen_vectors.py --direction $$d --seed $(COREOUT_SEED) \
+	        --vectors $(COREOUT_BUILD)/vectors_d$$d.txt --expected $(COREOUT_BUILD)/expected_d$$d.json || exit 1; \
+	    iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -Irtl/include -P tb_coreout.DIRECTION=$$d -o $(COREOUT_BUILD)/tb_d$$d.vvp \
+	        tb/coreout/tb_coreout.v $(COREOUT_RTL) || exit 1; \
+	    vvp -n $(COREOUT_BUILD)/tb_d$$d.vvp +vectors=$(COREOUT_BUILD)/vectors_d$$d.txt \
+	        +log=$(COREOUT_BUILD)/sim_d$$d.log +seed=$(COREOUT_SEED) > $(COREOUT_BUILD)/vvp_d$$d.out || status=1; \
+	    if grep -E 'FAIL|ERROR' $(COREOUT_BUILD)/vvp_d$$d.out; then status=1; fi; \
+	    $(PYTHON) tb/coreout/check_results.py --expected $(COREOUT_BUILD)/expected_d$$d.json \
+	        --log $(COREOUT_BUILD)/sim_d$$d.log || status=1; \
+	done; exit $$status
+
+# Planted faults in copies of the RTL and the vectors: each must add a
+# failure to those of the unchanged design
+mutants-coreout: export PYTHONDONTWRITEBYTECODE = 1
+mutants-coreout:
+	@mkdir -p $(COREOUT_BUILD)/mutants
 	set -e; for d in 0 1; do \
 	    $(PYTHON) tb/coreout/gen_vectors.py --direction $$d --seed $(COREOUT_SEED) \
 	        --vectors $(COREOUT_BUILD)/vectors_d$$d.txt --expected $(COREOUT_BUILD)/expected_d$$d.json; \
-	    iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -Irtl/include -P tb_coreout.DIRECTION=$$d -o $(COREOUT_BUILD)/tb_d$$d.vvp \
-	        tb/coreout/tb_coreout.v $(COREOUT_RTL); \
-	    vvp -n $(COREOUT_BUILD)/tb_d$$d.vvp +vectors=$(COREOUT_BUILD)/vectors_d$$d.txt \
-	        +log=$(COREOUT_BUILD)/sim_d$$d.log +seed=$(COREOUT_SEED) > $(COREOUT_BUILD)/vvp_d$$d.out; \
-	    ! grep -q FAIL $(COREOUT_BUILD)/vvp_d$$d.out; \
-	    $(PYTHON) tb/coreout/check_results.py --expected $(COREOUT_BUILD)/expected_d$$d.json \
-	        --log $(COREOUT_BUILD)/sim_d$$d.log; \
 	done
+	$(PYTHON) tb/coreout/mutants.py $(COREOUT_BUILD)/mutants $(COREOUT_BUILD)
 
 # Out-of-context place and route of one pipeline, both directions, 133 MHz.
 # The placer seeds of one direction run side by side, and every seed must

@@ -46,19 +46,63 @@ test-common: $(MAC_BUILD)/fifo/tb $(MAC_BUILD)/clock_reset/tb
 	@$(MAC_BUILD)/clock_reset/tb > $(MAC_BUILD)/clock_reset/run.log 2>&1; \
 	    $(call run_check,$(MAC_BUILD)/clock_reset/run.log,clock_reset)
 
-# MAC with PHY models, RX clock at +100 and -100 ppm
+# MAC with PHY models, RX clock at +100 and -100 ppm. Each fault of the table
+# is then applied to its own copy of rtl/mac, and its seed 1 run must fail.
+MAC_FAULTS := tb/mac/faults.txt
+
 test-mac: $(MAC_BUILD)/mac/tb
 	@for run in $(MAC_RUNS); do \
 	    seed=$${run%%:*}; ppm=$${run##*:}; \
 	    $(MAC_BUILD)/mac/tb +seed=$$seed +ppm=$$ppm > $(MAC_BUILD)/mac/seed$$seed.log 2>&1; \
 	    $(call run_check,$(MAC_BUILD)/mac/seed$$seed.log,rgmii_mac seed $$seed ppm $$ppm); \
 	done
+	@grep -v '^#' $(MAC_FAULTS) > $(MAC_BUILD)/faults.txt
+	@status=0; \
+	while IFS='|' read -r name file expr; do \
+	    dir=$(MAC_BUILD)/fault_$$name; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl/mac; cp rtl/mac/*.v $$dir/rtl/mac/; \
+	    sed -e "$$expr" $$file > $$dir/$$file; \
+	    if cmp -s $$file $$dir/$$file; then echo "test-mac: fault $$name changed nothing"; status=1; continue; fi; \
+	    verilator $(SIM_FLAGS) --top-module tb_rgmii_mac -Mdir $$dir/obj -o tb tb/mac/tb_rgmii_mac.v \
+	        $(COMMON_RTL) $$dir/rtl/mac/*.v > $$dir/build.log 2>&1 \
+	        || { echo "test-mac: fault $$name does not build"; status=1; continue; }; \
+	    $$dir/obj/tb +seed=1 +ppm=100 > $$dir/run.log 2>&1; \
+	    if grep -q '^PASS' $$dir/run.log && ! grep -q 'ERROR' $$dir/run.log; then \
+	        echo "test-mac: fault $$name not caught"; status=1; \
+	    else \
+	        echo "test-mac: fault $$name caught: $$(grep -m1 -E 'ERROR|FAIL' $$dir/run.log | cut -c1-100)"; \
+	    fi; \
+	done < $(MAC_BUILD)/faults.txt; exit $$status
 
-# Out-of-context synthesis and place and route, outside the test set
+# Out-of-context synthesis with the cell counts per MAC part, then place and
+# route of every seed side by side with the placer of the full-size flow.
+# Every seed must finish routing and meet every target of ooc_clocks.py.
+MAC_OOC    := $(MAC_BUILD)/ooc
+MAC_SEEDS  ?= 1 2 3 4
+MAC_PLACER ?= static
+
 ooc-mac:
-	@mkdir -p $(MAC_BUILD)/ooc
-	TMPDIR=/tmp yosys -q -l $(MAC_BUILD)/ooc/synth.log syn/mac/ooc_synth.ys
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	    --json $(MAC_BUILD)/ooc/rgmii_mac.json --pre-pack syn/mac/ooc_clocks.py \
-	    --seed 1 --report $(MAC_BUILD)/ooc/report.json --log $(MAC_BUILD)/ooc/pnr.log
-	@grep -E 'Max frequency|Device utilisation' -A0 $(MAC_BUILD)/ooc/pnr.log
+	@rm -rf $(MAC_OOC)
+	@mkdir -p $(MAC_OOC)
+	OUT_DIR=$(MAC_OOC) STAGE=flat TMPDIR=/tmp yosys -q -l $(MAC_OOC)/flat.log -c syn/mac/synth.tcl
+	$(PYTHON) syn/mac/part_table.py tag $(MAC_OOC)/flat.json $(MAC_OOC)/tags.ys
+	OUT_DIR=$(MAC_OOC) STAGE=synth TMPDIR=/tmp yosys -q -l $(MAC_OOC)/synth.log -c syn/mac/synth.tcl
+	$(PYTHON) syn/mac/part_table.py count $(MAC_OOC)/rgmii_mac.json > $(MAC_OOC)/parts.txt
+	@cat $(MAC_OOC)/parts.txt
+	@for seed in $(MAC_SEEDS); do \
+	    ( nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(MAC_PLACER) \
+	        --json $(MAC_OOC)/rgmii_mac.json --pre-pack syn/mac/ooc_clocks.py --seed $$seed \
+	        --report $(MAC_OOC)/report$$seed.json --log $(MAC_OOC)/pnr$$seed.log > /dev/null 2>&1; \
+	      echo $$? > $(MAC_OOC)/pnr$$seed.rc ) & \
+	done; wait
+	@status=0; \
+	for seed in $(MAC_SEEDS); do \
+	    log=$(MAC_OOC)/pnr$$seed.log; \
+	    final=$$(sed -n '/Routing complete/,$$p' $$log | grep 'Max frequency for clock'); \
+	    echo "ooc-mac seed $$seed (exit $$(cat $(MAC_OOC)/pnr$$seed.rc)):"; \
+	    echo "$$final" | sed -e 's/^[A-Za-z]*: *Max frequency for clock */    /'; \
+	    for clock in rx_clk_out tx_clk core_clk; do \
+	        echo "$$final" | grep -q "'$$clock'.*PASS at" || { echo "ooc-mac seed $$seed: $$clock missed or not reported"; status=1; }; \
+	    done; \
+	    ! echo "$$final" | grep -q 'FAIL at' || status=1; \
+	done; exit $$status

@@ -93,18 +93,18 @@ module relay_core (
     wire [5:0]    cnt_valid;
     wire [71:0]   cnt_index;
     wire [7:0]    tx_reset_drop;
-    wire [2:0]    port_cnt_sel;
-    wire [383:0]  port_cnt_value;
-    reg  [383:0]  port_cnt_value_q;
-    reg  [2:0]    port_cnt_sel_q;
-
-    // The port counters sit in the MACs at the die edges: the select and the
-    // value are registered on the way, and the register bus waits for both
-    always @(posedge core_clk) begin
-        port_cnt_sel_q   <= port_cnt_sel;
-        port_cnt_value_q <= port_cnt_value;
-    end
     wire          counters_clearing;
+
+    // Port counter events, registered between the MACs at the die edges and
+    // the counter bank in both directions
+    wire [7:0]    mac_cnt_valid;
+    wire [23:0]   mac_cnt_counter;
+    wire [127:0]  mac_cnt_amount;
+    wire [7:0]    mac_cnt_taken;
+    wire [7:0]    port_cnt_valid;
+    wire [23:0]   port_cnt_counter;
+    wire [127:0]  port_cnt_amount;
+    wire [7:0]    port_cnt_taken;
 
     // Each unit takes its own copy of the core reset, released next to it,
     // so no reset net crosses the die.
@@ -153,8 +153,10 @@ module relay_core (
         .cnt_valid       (cnt_valid),
         .cnt_index       (cnt_index),
         .tx_reset_drop   (tx_reset_drop),
-        .port_cnt_sel    (port_cnt_sel),
-        .port_cnt_value  (port_cnt_value_q),
+        .port_cnt_valid  (port_cnt_valid),
+        .port_cnt_counter (port_cnt_counter),
+        .port_cnt_amount (port_cnt_amount),
+        .port_cnt_taken  (port_cnt_taken),
         .counters_clearing (counters_clearing),
         .access_mdc      (access_mdc),
         .access_mdio_out (access_mdio_out),
@@ -226,6 +228,31 @@ module relay_core (
                 .arst_in (core_rst),
                 .rst_out (mac_core_rst[port])
             );
+
+            reg        count_valid_q;
+            reg [2:0]  count_counter_q;
+            reg [15:0] count_amount_q;
+            reg        count_taken_q;
+
+            always @(posedge core_clk or posedge mac_core_rst[port]) begin
+                if (mac_core_rst[port]) begin
+                    count_valid_q <= 1'b0;
+                    count_taken_q <= 1'b0;
+                end else begin
+                    count_valid_q <= mac_cnt_valid[port];
+                    count_taken_q <= port_cnt_taken[port];
+                end
+            end
+
+            always @(posedge core_clk) begin
+                count_counter_q <= mac_cnt_counter[port*3 +: 3];
+                count_amount_q  <= mac_cnt_amount[port*16 +: 16];
+            end
+
+            assign port_cnt_valid[port]             = count_valid_q;
+            assign port_cnt_counter[port*3 +: 3]    = count_counter_q;
+            assign port_cnt_amount[port*16 +: 16]   = count_amount_q;
+            assign mac_cnt_taken[port]              = count_taken_q;
 
             // Two register slices between the MAC at the die edge and its
             // pipeline: one settles beside the MAC, the other beside the
@@ -313,8 +340,10 @@ module relay_core (
                 .tx_bytes      (mac_tx_bytes[port*3 +: 3]),
                 .tx_error      (mac_tx_error[port]),
                 .tx_reset_drop (tx_reset_drop[port]),
-                .cnt_sel       (port_cnt_sel_q),
-                .cnt_value     (port_cnt_value[port*48 +: 48])
+                .cnt_valid     (mac_cnt_valid[port]),
+                .cnt_counter   (mac_cnt_counter[port*3 +: 3]),
+                .cnt_amount    (mac_cnt_amount[port*16 +: 16]),
+                .cnt_taken     (mac_cnt_taken[port])
             );
         end
     endgenerate
@@ -480,10 +509,17 @@ module relay_core (
             );
 
             wire                 desc_valid;
-            wire [`PDESC_W-1:0]  desc_data;
+            wire [`PREC_W-1:0]   desc_data;
             wire                 sum_valid;
             wire [1:0]           sum_port;
             wire [15:0]          l4_sum;
+
+            wire                 hs_wr_en;
+            wire [7:0]           hs_wr_addr;
+            wire [63:0]          hs_wr_data;
+            wire                 hs_rd_en;
+            wire [7:0]           hs_rd_addr;
+            wire [63:0]          hs_rd_data;
 
             header_parser #(.DIRECTION(d)) parser (
                 .clk        (core_clk),
@@ -501,23 +537,42 @@ module relay_core (
                 .sn_bytes   (sn_bytes),
                 .desc_valid (desc_valid),
                 .desc_data  (desc_data),
+                .hs_wr_en   (hs_wr_en),
+                .hs_wr_addr (hs_wr_addr),
+                .hs_wr_data (hs_wr_data),
                 .sum_valid  (sum_valid),
                 .sum_port   (sum_port),
                 .l4_sum     (l4_sum)
             );
 
-            // Admission and lookup crossings
+            header_store headers (
+                .clk     (core_clk),
+                .wr_en   (hs_wr_en),
+                .wr_addr (hs_wr_addr),
+                .wr_data (hs_wr_data),
+                .rd_en   (hs_rd_en),
+                .rd_addr (hs_rd_addr),
+                .rd_data (hs_rd_data)
+            );
+
+            // Admission and lookup crossings, in 72-bit beats
+            localparam REQ_BEATS = d ? `DN_REQ_BEATS : `UP_REQ_BEATS;
+            localparam RES_BEATS = d ? `DN_RES_BEATS : `UP_RES_BEATS;
+
             wire              req_valid;
             wire              req_ready;
-            wire [REQ_W-1:0]  req_data;
+            wire [71:0]       req_data;
+            wire [9:0]        req_free;
+            wire              req_active;
             wire              res_valid;
             wire              res_ready;
-            wire [RES_W-1:0]  res_data;
+            wire [71:0]       res_data;
+            wire              res_active;
 
-            wire [3:0]           job_valid;
-            wire [3:0]           job_ready;
-            wire [4*`JOB_W-1:0]  job_data;
-            wire [63:0]          job_sum;
+            wire              job_valid;
+            wire [1:0]        job_egress;
+            wire [71:0]       job_data;
+            wire [3:0]        job_done;
 
             admission #(.DIRECTION(d)) admit (
                 .clk               (core_clk),
@@ -533,18 +588,24 @@ module relay_core (
                 .sum_valid         (sum_valid),
                 .sum_port          (sum_port),
                 .l4_sum            (l4_sum),
+                .hs_rd_en          (hs_rd_en),
+                .hs_rd_addr        (hs_rd_addr),
+                .hs_rd_data        (hs_rd_data),
                 .req_valid         (req_valid),
                 .req_ready         (req_ready),
                 .req_data          (req_data),
+                .req_free          (req_free),
+                .req_active        (req_active),
                 .res_valid         (res_valid),
                 .res_ready         (res_ready),
                 .res_data          (res_data),
+                .res_active        (res_active),
                 .lookup_epoch_bump (lookup_epoch_bump),
                 .port_service      (cfg_service),
                 .job_valid         (job_valid),
-                .job_ready         (job_ready),
+                .job_egress        (job_egress),
                 .job_data          (job_data),
-                .job_sum           (job_sum),
+                .job_done          (job_done),
                 .rel_a_valid       (rel_a_valid),
                 .rel_a_port        (rel_a_port),
                 .rel_a_start       (rel_a_start),
@@ -552,46 +613,120 @@ module relay_core (
                 .cnt_index         (cnt_index[d*36 +: 12])
             );
 
-            wire              lreq_valid;
-            wire              lreq_ready;
-            wire [REQ_W-1:0]  lreq_data;
-            wire              lres_valid;
-            wire              lres_ready;
-            wire [RES_W-1:0]  lres_data;
+            wire              lreq_beat_valid;
+            wire              lreq_beat_ready;
+            wire [71:0]       lreq_beat;
+            wire              lreq_active;
+            wire              lres_beat_valid;
+            wire              lres_beat_ready;
+            wire [71:0]       lres_beat;
+            wire              lres_active;
 
-            async_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(4)) request_fifo (
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) request_fifo (
                 .wr_clk    (core_clk),
                 .wr_rst    (admit_rst),
                 .wr_valid  (req_valid),
                 .wr_ready  (req_ready),
                 .wr_data   (req_data),
-                .wr_active (),
-                .wr_free   (),
+                .wr_active (req_active),
+                .wr_free   (req_free),
                 .rd_clk    (lookup_clk),
                 .rd_rst    (lookup_pipe_rst),
-                .rd_valid  (lreq_valid),
-                .rd_ready  (lreq_ready),
-                .rd_data   (lreq_data),
-                .rd_active (),
+                .rd_valid  (lreq_beat_valid),
+                .rd_ready  (lreq_beat_ready),
+                .rd_data   (lreq_beat),
+                .rd_active (lreq_active),
                 .rd_level  ()
             );
 
-            async_fifo #(.WIDTH(RES_W), .DEPTH_LOG2(4)) result_fifo (
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) result_fifo (
                 .wr_clk    (lookup_clk),
                 .wr_rst    (lookup_pipe_rst),
-                .wr_valid  (lres_valid),
-                .wr_ready  (lres_ready),
-                .wr_data   (lres_data),
-                .wr_active (),
+                .wr_valid  (lres_beat_valid),
+                .wr_ready  (lres_beat_ready),
+                .wr_data   (lres_beat),
+                .wr_active (lres_active),
                 .wr_free   (),
                 .rd_clk    (core_clk),
                 .rd_rst    (admit_rst),
                 .rd_valid  (res_valid),
                 .rd_ready  (res_ready),
                 .rd_data   (res_data),
-                .rd_active (),
+                .rd_active (res_active),
                 .rd_level  ()
             );
+
+            // Request join and result split beside the lookup
+            wire                   lreq_valid;
+            wire                   lreq_ready;
+            wire [72*REQ_BEATS-1:0] lreq_message;
+            wire [REQ_W-1:0]       lreq_data;
+            wire                   lres_valid;
+            wire                   lres_ready;
+            wire [RES_W-1:0]       lres_data;
+            wire [72*RES_BEATS-1:0] lres_message;
+
+            beat_deserializer #(.BEATS(REQ_BEATS)) request_join (
+                .clk       (lookup_clk),
+                .rst       (lookup_pipe_rst),
+                .clear     (!lreq_active),
+                .in_valid  (lreq_beat_valid),
+                .in_ready  (lreq_beat_ready),
+                .in_data   (lreq_beat),
+                .out_valid (lreq_valid),
+                .out_ready (lreq_ready),
+                .out_data  (lreq_message)
+            );
+
+            // A core reset empties the crossings while the lookup still owes
+            // results, which would pair with the next requests
+            wire lres_kept_valid;
+            wire lres_kept_ready;
+
+            stale_filter #(.COUNT_W(7)) result_flush (
+                .clk           (lookup_clk),
+                .rst           (lookup_pipe_rst),
+                .active        (lres_active),
+                .request_taken (lreq_valid & lreq_ready),
+                .in_valid      (lres_valid),
+                .in_ready      (lres_ready),
+                .out_valid     (lres_kept_valid),
+                .out_ready     (lres_kept_ready)
+            );
+
+            beat_serializer #(.BEATS(RES_BEATS)) result_split (
+                .clk       (lookup_clk),
+                .rst       (lookup_pipe_rst),
+                .clear     (!lres_active),
+                .in_valid  (lres_kept_valid),
+                .in_ready  (lres_kept_ready),
+                .in_data   (lres_message),
+                .out_valid (lres_beat_valid),
+                .out_ready (lres_beat_ready),
+                .out_data  (lres_beat)
+            );
+
+            if (d) begin : g_down_links
+                assign lreq_data = {lreq_message[`REQB_EPOCH], lreq_message[`REQB_TAG],
+                                    lreq_message[`REQB_PORT_CHECK], lreq_message[`REQB_PORT],
+                                    lreq_message[72 +: 64]};
+                assign lres_message = {8'd0, lres_data[13+192 +: 64], 8'd0, lres_data[13+128 +: 64],
+                                       8'd0, lres_data[13+64 +: 64],  8'd0, lres_data[13 +: 64],
+                                       46'd0, lres_data[`DNRES_EXC_HIT], lres_data[`DNRES_EPOCH],
+                                       lres_data[`DNRES_TAG], lres_data[12:0]};
+            end else begin : g_up_links
+                // four address beats, the header in their bits 71:64
+                wire [31:0] header = {lreq_message[72*3+64 +: 8], lreq_message[72*2+64 +: 8],
+                                      lreq_message[72*1+64 +: 8], lreq_message[72*0+64 +: 8]};
+
+                assign lreq_data = {header[`REQB_EPOCH], header[`REQB_TAG],
+                                    header[`REQB_PORT_CHECK], header[`REQB_PORT],
+                                    lreq_message[72*2 +: 64], lreq_message[72*3 +: 64],
+                                    lreq_message[72*0 +: 64], lreq_message[72*1 +: 64]};
+                assign lres_message = {8'd0, lres_data[76:13],
+                                       46'd0, lres_data[`UPRES_EXC_HIT], lres_data[`UPRES_EPOCH],
+                                       lres_data[`UPRES_TAG], lres_data[12:0]};
+            end
 
             // Lookup
             wire                 exq_valid;
@@ -628,48 +763,137 @@ module relay_core (
                 .dmr_len        (dmr_len)
             );
 
-            async_fifo #(.WIDTH(`EXREQ_W), .DEPTH_LOG2(4)) exception_request_fifo (
+            // Exception crossings, two beats each way
+            wire               exq_beat_valid;
+            wire               exq_beat_ready;
+            wire [71:0]        exq_beat;
+            wire               exq_wr_active;
+            wire               exq_sram_beat_valid;
+            wire               exq_sram_beat_ready;
+            wire [71:0]        exq_sram_beat;
+            wire               exq_rd_active;
+            wire [143:0]       exq_sram_message;
+
+            wire               exr_sram_beat_valid;
+            wire               exr_sram_beat_ready;
+            wire [71:0]        exr_sram_beat;
+            wire               exr_wr_active;
+            wire               exr_beat_valid;
+            wire               exr_beat_ready;
+            wire [71:0]        exr_beat;
+            wire               exr_rd_active;
+            wire [143:0]       exr_message;
+
+            beat_serializer #(.BEATS(`EX_BEATS)) exception_request_split (
+                .clk       (lookup_clk),
+                .rst       (lookup_pipe_rst),
+                .clear     (!exq_wr_active),
+                .in_valid  (exq_valid),
+                .in_ready  (exq_ready),
+                .in_data   ({{(144-`EXREQ_W){1'b0}}, exq_data}),
+                .out_valid (exq_beat_valid),
+                .out_ready (exq_beat_ready),
+                .out_data  (exq_beat)
+            );
+
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) exception_request_fifo (
                 .wr_clk    (lookup_clk),
                 .wr_rst    (lookup_pipe_rst),
-                .wr_valid  (exq_valid),
-                .wr_ready  (exq_ready),
-                .wr_data   (exq_data),
-                .wr_active (),
+                .wr_valid  (exq_beat_valid),
+                .wr_ready  (exq_beat_ready),
+                .wr_data   (exq_beat),
+                .wr_active (exq_wr_active),
                 .wr_free   (),
                 .rd_clk    (sram_clk),
                 .rd_rst    (sram_rst),
-                .rd_valid  (exq_valid_sram[d]),
-                .rd_ready  (exq_ready_sram[d]),
-                .rd_data   (exq_data_sram[d]),
-                .rd_active (),
+                .rd_valid  (exq_sram_beat_valid),
+                .rd_ready  (exq_sram_beat_ready),
+                .rd_data   (exq_sram_beat),
+                .rd_active (exq_rd_active),
                 .rd_level  ()
             );
 
-            async_fifo #(.WIDTH(`EXRES_W), .DEPTH_LOG2(4)) exception_result_fifo (
+            beat_deserializer #(.BEATS(`EX_BEATS)) exception_request_join (
+                .clk       (sram_clk),
+                .rst       (sram_rst),
+                .clear     (!exq_rd_active),
+                .in_valid  (exq_sram_beat_valid),
+                .in_ready  (exq_sram_beat_ready),
+                .in_data   (exq_sram_beat),
+                .out_valid (exq_valid_sram[d]),
+                .out_ready (exq_ready_sram[d]),
+                .out_data  (exq_sram_message)
+            );
+
+            assign exq_data_sram[d] = exq_sram_message[`EXREQ_W-1:0];
+
+            // A lookup reset empties the crossings while the table still owes
+            // results, which would pair with the next requests
+            wire exr_kept_valid;
+            wire exr_kept_ready;
+
+            stale_filter #(.COUNT_W(6)) exception_result_flush (
+                .clk           (sram_clk),
+                .rst           (sram_rst),
+                .active        (exr_wr_active),
+                .request_taken (exq_valid_sram[d] & exq_ready_sram[d]),
+                .in_valid      (exr_valid_sram[d]),
+                .in_ready      (exr_ready_sram[d]),
+                .out_valid     (exr_kept_valid),
+                .out_ready     (exr_kept_ready)
+            );
+
+            beat_serializer #(.BEATS(`EX_BEATS)) exception_result_split (
+                .clk       (sram_clk),
+                .rst       (sram_rst),
+                .clear     (!exr_wr_active),
+                .in_valid  (exr_kept_valid),
+                .in_ready  (exr_kept_ready),
+                .in_data   ({{(144-`EXRES_W){1'b0}}, exr_data_sram[d]}),
+                .out_valid (exr_sram_beat_valid),
+                .out_ready (exr_sram_beat_ready),
+                .out_data  (exr_sram_beat)
+            );
+
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) exception_result_fifo (
                 .wr_clk    (sram_clk),
                 .wr_rst    (sram_rst),
-                .wr_valid  (exr_valid_sram[d]),
-                .wr_ready  (exr_ready_sram[d]),
-                .wr_data   (exr_data_sram[d]),
-                .wr_active (),
+                .wr_valid  (exr_sram_beat_valid),
+                .wr_ready  (exr_sram_beat_ready),
+                .wr_data   (exr_sram_beat),
+                .wr_active (exr_wr_active),
                 .wr_free   (),
                 .rd_clk    (lookup_clk),
                 .rd_rst    (lookup_pipe_rst),
-                .rd_valid  (exr_valid),
-                .rd_ready  (exr_ready),
-                .rd_data   (exr_data),
-                .rd_active (),
+                .rd_valid  (exr_beat_valid),
+                .rd_ready  (exr_beat_ready),
+                .rd_data   (exr_beat),
+                .rd_active (exr_rd_active),
                 .rd_level  ()
             );
+
+            beat_deserializer #(.BEATS(`EX_BEATS)) exception_result_join (
+                .clk       (lookup_clk),
+                .rst       (lookup_pipe_rst),
+                .clear     (!exr_rd_active),
+                .in_valid  (exr_beat_valid),
+                .in_ready  (exr_beat_ready),
+                .in_data   (exr_beat),
+                .out_valid (exr_valid),
+                .out_ready (exr_ready),
+                .out_data  (exr_message)
+            );
+
+            assign exr_data = exr_message[`EXRES_W-1:0];
 
             // Egress
             frame_rebuild #(.DIRECTION(d)) rebuild (
                 .clk          (core_clk),
                 .rst          (rebuild_rst),
                 .job_valid    (job_valid),
-                .job_ready    (job_ready),
+                .job_egress   (job_egress),
                 .job_data     (job_data),
-                .job_sum      (job_sum),
+                .job_done     (job_done),
                 .pb_rd_en     (pb_rd_en),
                 .pb_rd_addr   (pb_rd_addr),
                 .pb_rd_data   (pb_rd_data),

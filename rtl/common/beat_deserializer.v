@@ -27,11 +27,13 @@ module beat_deserializer #(
     reg                full;
     reg [COUNT_W-1:0]  count;
 
+    // A beat of the next message may enter in the cycle the full one is
+    // taken, because the taken message is read before the edge.
     wire push = in_valid & in_ready;
     wire last = count == LAST_BEAT;
+    wire take = full & out_ready;
 
-    // The message is held until taken, so a beat of the next one waits
-    assign in_ready  = !full && !clear;
+    assign in_ready  = !clear && (!full || out_ready);
     assign out_valid = full;
     assign out_data  = message;
 
@@ -48,12 +50,11 @@ module beat_deserializer #(
             full  <= 1'b0;
             count <= {COUNT_W{1'b0}};
         end else begin
-            if (push) begin
+            if (push)
                 count <= last ? {COUNT_W{1'b0}} : count + 1'b1;
-                if (last)
-                    full <= 1'b1;
-            end
-            if (full && out_ready)
+            if (push && last)
+                full <= 1'b1;
+            else if (take)
                 full <= 1'b0;
         end
 

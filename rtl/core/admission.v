@@ -6,15 +6,13 @@
 
 module admission #(
     parameter DIRECTION   = 0,
-    parameter QUEUE_DEPTH = 3,  // 1 to 3, four rows per egress queue
-    parameter REQ_W       = DIRECTION ? `DNREQ_W : `UPREQ_W,
-    parameter RES_W       = DIRECTION ? `DNRES_W : `UPRES_W
+    parameter QUEUE_DEPTH = 3   // 1 to 3, four rows per egress queue
 ) (
     input  wire                 clk,
     input  wire                 rst,
 
     input  wire                 desc_valid,
-    input  wire [`PDESC_W-1:0]  desc_data,
+    input  wire [`PREC_W-1:0]   desc_data,
     input  wire                 end_valid,
     input  wire [1:0]           end_port,
     input  wire [8:0]           end_start,
@@ -25,21 +23,30 @@ module admission #(
     input  wire [1:0]           sum_port,
     input  wire [15:0]          l4_sum,
 
+    output reg                  hs_rd_en,
+    output reg  [7:0]           hs_rd_addr,
+    input  wire [63:0]          hs_rd_data,
+
     output reg                  req_valid,
     input  wire                 req_ready,
-    output reg  [REQ_W-1:0]     req_data,
+    output reg  [71:0]          req_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [9:0]           req_free,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                 req_active,
     input  wire                 res_valid,
-    output wire                 res_ready,
-    input  wire [RES_W-1:0]     res_data,
+    output reg                  res_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [71:0]          res_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire                 res_active,
     input  wire                 lookup_epoch_bump,
 
     input  wire [3:0]           port_service,
-    output wire [3:0]           job_valid,
-    input  wire [3:0]           job_ready,
-    output wire [4*`JOB_W-1:0]  job_data,
-    // ones' complement sum of the new addresses of each head job, for the
-    // rebuild's checksum update (not part of the JOB layout)
-    output wire [4*16-1:0]      job_sum,
+    output reg                  job_valid,
+    output reg  [1:0]           job_egress,
+    output reg  [71:0]          job_data,
+    input  wire [3:0]           job_done,
 
     output reg                  rel_a_valid,
     output reg  [1:0]           rel_a_port,
@@ -51,9 +58,6 @@ module admission #(
     // ------------------------------------------------------------------------
     // Sizes and field positions
     // ------------------------------------------------------------------------
-    localparam ADDRESS_W   = DIRECTION ? 256 : 64;
-    localparam HALVES      = ADDRESS_W / 16;
-    localparam GROUPS      = HALVES / 4;
     localparam DESC_LOG    = 3;
     localparam DESC_DEPTH  = 1 << DESC_LOG;
     localparam SLOTS       = 4 + 4 * QUEUE_DEPTH;
@@ -62,9 +66,18 @@ module admission #(
     // counter bases are aligned, so indices are ORed in
     localparam [11:0] COUNT_BASE = 12'h100 + 12'd32 * DIRECTION;
 
-    localparam TAG_HI   = DIRECTION ? 276 : 84;
-    localparam EPOCH_HI = DIRECTION ? 280 : 88;
-    localparam ADDR_HI  = 13 + ADDRESS_W - 1;
+    // header store words that hold the addresses, and the bits of each word
+    // that go into the next request beat
+    localparam [2:0] FIRST_WORD = DIRECTION ? 3'd3 : 3'd2;
+    localparam [2:0] LAST_WORD  = DIRECTION ? 3'd4 : 3'd6;
+    localparam       CARRY_W    = DIRECTION ? 48 : 16;
+
+    // job send steps, and the step at which the next job is picked
+    localparam [2:0] LAST_STEP  = DIRECTION ? 3'd4 : 3'd1;
+    localparam [2:0] PICK_STEP  = DIRECTION ? 3'd3 : 3'd0;
+
+    // last address word of a result
+    localparam [1:0] LAST_INDEX = DIRECTION ? 2'd3 : 2'd0;
 
     // descriptor record
     localparam REC_W = 46;
@@ -79,31 +92,20 @@ module admission #(
     `define REC_LOST     41
     `define REC_FLOW     45:42
 
-    // queued job, everything but the addresses
-    localparam ENTRY_W = SLOT_W + 58;
-    `define ENT_L4SUM    15:0
-    `define ENT_FIRST    16
-    `define ENT_FRAG     17
-    `define ENT_L4       24:18
-    `define ENT_PROTO    32:25
-    `define ENT_LEN      46:33
-    `define ENT_START    55:47
-    `define ENT_PORT     57:56
-    `define ENT_SLOT     ENTRY_W-1:58
+    // request builder command, bits 31:3 are the request header
+    localparam CMD_W = 32;
+    `define CMD_SLOT     2:0
+    `define CMD_PORT     10:9
+    `define CMD_HEADER   31:3
+
+    // queued job, job beat 0 and the address slot
+    localparam ENTRY_W = SLOT_W + 66;
+    `define ENT_BEAT     65:0
+    `define ENT_SLOT     ENTRY_W-1:66
 
     // ------------------------------------------------------------------------
     // Functions
     // ------------------------------------------------------------------------
-    function [7:0] fold8;
-        input [79:0] value;
-        integer i;
-        begin
-            fold8 = 8'd0;
-            for (i = 0; i < 80; i = i + 1)
-                fold8[i % 8] = fold8[i % 8] ^ value[i];
-        end
-    endfunction
-
     function [1:0] mod3;
         input [7:0] value;
         integer i;
@@ -132,7 +134,7 @@ module admission #(
     // Descriptors, ends and sums are all registered once, so their order is
     // kept and the queue logic starts from registers.
     reg                 desc_valid_in, end_valid_in, sum_valid_in;
-    reg [`PDESC_W-1:0]  desc_data_in;
+    reg [`PREC_W-1:0]   desc_data_in;
     reg [1:0]           end_port_in, sum_port_in;
     reg [8:0]           end_start_in;
     reg [13:0]          end_len_in;
@@ -140,39 +142,43 @@ module admission #(
     reg [15:0]          l4_sum_in;
     reg [3:0]           desc_hot_in;
     reg                 desc_lookup_in;
+    reg                 free_ok;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             desc_valid_in <= 1'b0;
             end_valid_in  <= 1'b0;
             sum_valid_in  <= 1'b0;
+            free_ok       <= 1'b0;
         end else begin
             desc_valid_in <= desc_valid;
             end_valid_in  <= end_valid;
             sum_valid_in  <= sum_valid;
+            free_ok       <= |req_free[9:6];
         end
 
     always @(posedge clk) begin
-        desc_data_in <= desc_data;
-        desc_hot_in  <= 4'd1 << desc_data[`PDESC_PORT];
-        desc_lookup_in <= desc_data[`PDESC_VERDICT] == `V_TRANSLATE;
-        end_port_in  <= end_port;
-        end_start_in <= end_start;
-        end_len_in   <= end_len;
-        end_error_in <= end_error;
-        end_trunc_in <= end_trunc;
-        sum_port_in  <= sum_port;
-        l4_sum_in    <= l4_sum;
+        desc_data_in   <= desc_data;
+        desc_hot_in    <= 4'd1 << desc_data[`PREC_PORT];
+        desc_lookup_in <= desc_data[`PREC_VERDICT] == `V_TRANSLATE;
+        end_port_in    <= end_port;
+        end_start_in   <= end_start;
+        end_len_in     <= end_len;
+        end_error_in   <= end_error;
+        end_trunc_in   <= end_trunc;
+        sum_port_in    <= sum_port;
+        l4_sum_in      <= l4_sum;
     end
 
     // ------------------------------------------------------------------------
-    // Epoch and request register
+    // Epoch and request issue
     // ------------------------------------------------------------------------
     reg  [3:0] epoch;
-    wire [3:0] epoch_next = lookup_epoch_bump ? epoch + 4'd1 : epoch;
+    wire       epoch_bump;
+    wire [3:0] epoch_next = epoch_bump ? epoch + 4'd1 : epoch;
 
-    wire [1:0] desc_port    = desc_data_in[`PDESC_PORT];
-    wire [4:0] desc_verdict = desc_data_in[`PDESC_VERDICT];
+    wire [1:0] desc_port    = desc_data_in[`PREC_PORT];
+    wire [4:0] desc_verdict = desc_data_in[`PREC_VERDICT];
     wire       desc_lookup  = desc_lookup_in;
 
     reg  [DESC_LOG:0] desc_wr [0:3];
@@ -193,68 +199,160 @@ module admission #(
         end
     endgenerate
 
-    reg  [1:0] req_full;
-    reg        req_write, req_read;
-    wire req_pop    = req_valid && req_ready;
-    wire req_room   = !req_full[req_write] || lookup_epoch_bump;
+    // A request is issued only while the request FIFO has 64 free beats,
+    // which covers a full command queue and the message in progress (36
+    // beats up) and the two cycles by which free_ok lags the writes, so the
+    // builder never meets a full FIFO.
+    // An inactive FIFO reports no free beats, so a frame that arrives while
+    // the lookup side is in reset is lost.
+    reg  [2:0] cmd_wr, cmd_rd;
+    reg  [3:0] cmd_count;
+    reg        cmd_full, cmd_empty;
+
+    wire req_room   = free_ok && (!cmd_full || epoch_bump);
     wire desc_issue = desc_push && desc_lookup && req_room;
 
     wire [7:0] desc_tag = {desc_port, seq[desc_port]};
 
-    wire [79:0] flow_key = DIRECTION
-        ? {desc_data_in[`DNREQ_SRC4], desc_data_in[`DNREQ_DST4], desc_data_in[`DNREQ_PORT]}
-        : {desc_data_in[127:64], desc_data_in[`UPREQ_PORT]};
-    wire [7:0]  flow_hash = fold8(flow_key);
+    wire [CMD_W-1:0] command = {desc_data_in[`PREC_PORT_CHECK], desc_data_in[`PREC_LOOKUP_PORT],
+                                epoch_next, desc_tag, desc_data_in[`PREC_SLOT]};
 
-    // two-entry request buffer, written and read alternately
-    reg [REQ_W-1:0] req_entry [0:1];
+    reg [CMD_W-1:0] cmd_mem [0:7];
 
+    always @(posedge clk)
+        if (desc_issue)
+            cmd_mem[cmd_wr] <= command;
+
+    // ------------------------------------------------------------------------
+    // Request builder
+    // ------------------------------------------------------------------------
+    // One header store word is read per cycle, and every read after the
+    // first joins the carried bits of the word before into an address word.
+    // Downstream the first read carries the request header as beat 0.
+    // Upstream it carries no beat, and the header leaves a byte at a time in
+    // bits 71:64 of the four address beats, from a register shifted once per
+    // read.
+    reg        step_first, step_last;
+    reg [36:0] step_header;
+
+    wire [CMD_W-1:0] cmd_head = cmd_mem[cmd_rd];
+    wire build_load = !cmd_empty && req_active && !epoch_bump
+                      && (!hs_rd_en || step_last);
+
+    wire cmd_pop = build_load;
+    wire [3:0] cmd_count_next = epoch_bump ? {3'd0, desc_issue}
+                              : cmd_count + {3'd0, desc_issue} - {3'd0, cmd_pop};
+
+    // A queued command must be read before the parser reuses its header
+    // store slot, 48 cycles after the record. When commands have waited 32
+    // cycles for an inactive FIFO, the admission advances its own epoch as
+    // for lookup_epoch_bump, so their frames are dropped as lookup-lost.
+    reg  [4:0] stall_count;
+    wire       stall_bump = stall_count == 5'd31 && !req_active && !cmd_empty;
+
+    assign epoch_bump = lookup_epoch_bump || stall_bump;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stall_count <= 5'd0;
+        else if (req_active || cmd_empty || epoch_bump)
+            stall_count <= 5'd0;
+        else
+            stall_count <= stall_count + 5'd1;
+
+    // At an epoch bump every queued command is dropped except the one
+    // written in that cycle, which already carries the new epoch.
     always @(posedge clk or posedge rst)
         if (rst) begin
             epoch     <= 4'd0;
-            req_full  <= 2'b00;
-            req_write <= 1'b0;
-            req_read  <= 1'b0;
+            cmd_wr    <= 3'd0;
+            cmd_rd    <= 3'd0;
+            cmd_count <= 4'd0;
+            cmd_full  <= 1'b0;
+            cmd_empty <= 1'b1;
         end else begin
-            epoch <= epoch_next;
-            if (lookup_epoch_bump) begin
-                req_full  <= desc_issue ? 2'b01 : 2'b00;
-                req_write <= desc_issue;
-                req_read  <= 1'b0;
-            end else begin
-                if (req_pop) begin
-                    req_full[req_read] <= 1'b0;
-                    req_read <= !req_read;
-                end
-                if (desc_issue) begin
-                    req_full[req_write] <= 1'b1;
-                    req_write <= !req_write;
-                end
-            end
+            epoch     <= epoch_next;
+            cmd_count <= cmd_count_next;
+            cmd_full  <= cmd_count_next[3];
+            cmd_empty <= cmd_count_next == 4'd0;
+            if (desc_issue)
+                cmd_wr <= cmd_wr + 3'd1;
+            if (epoch_bump)
+                cmd_rd <= cmd_wr;
+            else if (cmd_pop)
+                cmd_rd <= cmd_rd + 3'd1;
         end
 
-    wire [REQ_W-1:0] request;
-    generate
-        if (DIRECTION) begin : down_request
-            assign request = {epoch_next, desc_tag, desc_data_in[80:0]};
-        end else begin : up_request
-            assign request = {epoch_next, desc_tag, desc_data_in[272:0]};
-        end
-    endgenerate
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hs_rd_en <= 1'b0;
+        else if (build_load)
+            hs_rd_en <= 1'b1;
+        else if (step_last)
+            hs_rd_en <= 1'b0;
 
-    // A free row takes the request bus on every cycle, so the enables do not
-    // wait for the descriptor checks. req_full marks the rows that hold one.
+    always @(posedge clk)
+        if (build_load) begin
+            hs_rd_addr  <= {cmd_head[`CMD_PORT], cmd_head[`CMD_SLOT], FIRST_WORD};
+            step_first  <= 1'b1;
+            step_last   <= 1'b0;
+            step_header <= {8'd0, cmd_head[`CMD_HEADER]} << (DIRECTION ? 0 : 8);
+        end else if (hs_rd_en) begin
+            hs_rd_addr[2:0] <= hs_rd_addr[2:0] + 3'd1;
+            step_first      <= 1'b0;
+            step_last       <= hs_rd_addr[2:0] == LAST_WORD - 3'd1;
+            step_header     <= step_header >> 8;
+        end
+
+    // The store word is registered before it is used, because the block RAM
+    // clock to out takes most of the cycle. Beats are not held for req_ready,
+    // which the issue rule keeps high while the FIFO is active. While it is
+    // not active the FIFO is empty and the rest of the message is discarded,
+    // so a message is never split.
+    reg                read_valid, read_first;
+    reg                beat_valid, beat_first, message_ok;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [28:0]         read_header, beat_header;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [63:0]         hs_word;
+    reg [CARRY_W-1:0]  carry;
+
+    wire beat_ok   = (beat_first || message_ok) && req_active;
+    wire beat_emit = DIRECTION ? 1'b1 : !beat_first;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_valid <= 1'b0;
+            beat_valid <= 1'b0;
+            message_ok <= 1'b0;
+            req_valid  <= 1'b0;
+        end else begin
+            read_valid <= hs_rd_en;
+            beat_valid <= read_valid;
+            req_valid  <= beat_valid && beat_emit && beat_ok;
+            if (beat_valid)
+                message_ok <= beat_ok;
+        end
+
     always @(posedge clk) begin
-        if (lookup_epoch_bump || (!req_write && !req_full[0]))
-            req_entry[0] <= request;
-        if (!lookup_epoch_bump && req_write && !req_full[1])
-            req_entry[1] <= request;
+        read_first  <= step_first;
+        read_header <= step_header[28:0];
+        beat_first  <= read_first;
+        beat_header <= read_header;
+        hs_word     <= hs_rd_data;
+        if (beat_valid)
+            carry <= hs_word[CARRY_W-1:0];
+        if (DIRECTION && beat_first)
+            req_data <= {43'd0, beat_header[28:0]};
+        else
+            req_data <= {DIRECTION ? 8'd0 : beat_header[7:0], carry, hs_word[63:CARRY_W]};
     end
 
-    always @* begin
-        req_valid = req_full[req_read];
-        req_data  = req_entry[req_read];
-    end
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (req_valid && req_active && !req_ready)
+            $display("ERROR admission: request beat refused by an active FIFO at %0t", $time);
+`endif
 
     // ------------------------------------------------------------------------
     // Per-port descriptor, end and sum queues
@@ -268,17 +366,19 @@ module admission #(
     reg [DESC_LOG:0] sum_wr [0:3];
     reg [DESC_LOG:0] sum_rd [0:3];
 
+    wire [7:0] desc_flow = desc_data_in[`PREC_FLOW];
+
     wire [REC_W-1:0] desc_record;
     assign desc_record[`REC_VERDICT] = desc_verdict;
-    assign desc_record[`REC_START]   = desc_data_in[`PDESC_START];
-    assign desc_record[`REC_PROTO]   = desc_data_in[`PDESC_PROTO];
-    assign desc_record[`REC_L4]      = desc_data_in[`PDESC_L4_OFFSET];
-    assign desc_record[`REC_FRAG]    = desc_data_in[`PDESC_FRAG];
-    assign desc_record[`REC_FIRST]   = desc_data_in[`PDESC_FIRST_FRAG];
+    assign desc_record[`REC_START]   = desc_data_in[`PREC_START];
+    assign desc_record[`REC_PROTO]   = desc_data_in[`PREC_PROTO];
+    assign desc_record[`REC_L4]      = desc_data_in[`PREC_L4_OFFSET];
+    assign desc_record[`REC_FRAG]    = desc_data_in[`PREC_FRAG];
+    assign desc_record[`REC_FIRST]   = desc_data_in[`PREC_FIRST_FRAG];
     assign desc_record[`REC_SEQ]     = seq[desc_port];
     assign desc_record[`REC_EPOCH]   = epoch_next;
     assign desc_record[`REC_LOST]    = desc_lookup && !desc_issue;
-    assign desc_record[`REC_FLOW]    = {mod3(flow_hash), flow_hash[1:0]};
+    assign desc_record[`REC_FLOW]    = {mod3(desc_flow), desc_flow[1:0]};
 
     always @(posedge clk) begin
         if (desc_push)
@@ -311,159 +411,155 @@ module admission #(
     // ------------------------------------------------------------------------
     // Lookup results
     // ------------------------------------------------------------------------
-    wire [1:0] res_port    = res_data[TAG_HI -: 2];
-    wire [5:0] res_seq     = res_data[TAG_HI - 2 -: 6];
-    wire [3:0] res_epoch   = res_data[EPOCH_HI -: 4];
-    wire [4:0] res_verdict = res_data[4:0];
-    wire       res_current = res_epoch == epoch;
+    wire [7:0] head_tag     = res_data[`RESB_TAG];
+    wire [1:0] head_port    = head_tag[7:6];
+    wire [3:0] head_epoch   = res_data[`RESB_EPOCH];
+    wire [4:0] head_verdict = res_data[`RESB_VERDICT];
+    // A result is paired only when its last beat is in, so a header in the
+    // cycle of an epoch bump is already old
+    wire       head_current = head_epoch == epoch && !epoch_bump;
 
     reg  [3:0]        park_busy, park_valid;
     reg  [SLOT_W-1:0] park_slot    [0:3];
     reg  [4:0]        park_verdict [0:3];
     reg  [5:0]        park_seq     [0:3];
     reg  [3:0]        park_epoch   [0:3];
+    reg  [7:0]        park_rule    [0:3];
 
-    // old-epoch results are consumed and dropped
-    assign res_ready = !res_current || !park_busy[res_port];
-    wire res_take  = res_valid && res_current && !park_busy[res_port];
+    // result in progress
+    reg               res_body, res_wait, res_keep, res_store;
+    reg  [1:0]        res_word;
+    reg  [1:0]        res_port;
+    reg  [5:0]        res_seq;
+    reg  [3:0]        res_epoch;
+    reg  [4:0]        res_verdict;
+    reg  [7:0]        res_rule;
+    reg  [SLOT_W-1:0] res_slot;
 
-    // A taken slot is cleared from stage A and kept out of the pick until
-    // then, so the pick does not wait for res_take.
+    // The lowest free slot is picked from the flags of the cycle before. Two
+    // takes are at least two cycles apart (a header and an address beat), so
+    // the pick never names a slot taken in between. A slot given back in that
+    // cycle is not seen yet, so a take waits while slot_any is low.
     reg  [SLOTS-1:0]  slot_free;
-    wire              slot_taken;
-    wire [SLOTS-1:0]  slot_taken_hot;
-    wire [SLOTS-1:0]  slot_open = slot_free & ~({SLOTS{slot_taken}} & slot_taken_hot);
+    reg  [SLOT_W-1:0] slot_pick;
+    reg               slot_any;
+    wire [SLOTS-1:0]  slot_lowest = slot_free & (~slot_free + {{(SLOTS-1){1'b0}}, 1'b1});
 
-    // lowest open slot, one-hot by the carry of a negation
-    wire [SLOTS-1:0]  slot_hot = slot_open & (~slot_open + {{(SLOTS-1){1'b0}}, 1'b1});
-
-    // address store, written one cycle after acceptance
-    reg  [8+ADDRESS_W-1:0] addr_mem [0:15];
-    reg  [15:0]            asum_mem [0:15];
-
-    reg                   stage_a_valid;
-    reg  [1:0]            stage_a_port;
-    reg  [5:0]            stage_a_seq;
-    reg  [3:0]            stage_a_epoch;
-    reg  [4:0]            stage_a_verdict;
-    reg  [SLOT_W-1:0]     stage_a_slot;
-    reg  [ADDRESS_W-1:0]  stage_a_addr;
-
-    // The take is registered twice, once for the slot pick and once for the
-    // wide address store enable, so that neither waits for the other's
-    // fanout.
-    reg             stage_a_take;
-    (* keep *) reg  stage_a_store;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            stage_a_valid <= 1'b0;
-            stage_a_take  <= 1'b0;
-            stage_a_store <= 1'b0;
-        end else begin
-            stage_a_valid <= res_take;
-            stage_a_take  <= res_take && res_verdict == `V_TRANSLATE;
-            stage_a_store <= res_take && res_verdict == `V_TRANSLATE;
-        end
-
-    // Stage A loads every cycle and the address store is written from it,
-    // to keep res_take off the wide enables.
-    reg [7:0]       stage_a_rule;
-    reg [SLOTS-1:0] stage_a_hot;
-
-    always @(posedge clk) begin
-        stage_a_port    <= res_port;
-        stage_a_seq     <= res_seq;
-        stage_a_epoch   <= res_epoch;
-        stage_a_verdict <= res_verdict;
-        stage_a_hot     <= slot_hot;
-        stage_a_rule    <= res_data[12:5];
-        stage_a_addr    <= res_data[ADDR_HI:13];
-    end
-
-    // slot index of the one-hot pick
     integer s;
-    always @* begin
-        stage_a_slot = {SLOT_W{1'b0}};
+    always @(posedge clk) begin
+        slot_any  <= |slot_free;
+        slot_pick <= {SLOT_W{1'b0}};
         for (s = 0; s < SLOTS; s = s + 1)
-            if (stage_a_hot[s])
-                stage_a_slot = stage_a_slot | s[SLOT_W-1:0];
+            if (slot_lowest[s])
+                slot_pick <= s[SLOT_W-1:0];
     end
 
-    assign slot_taken       = stage_a_take;
-    assign slot_taken_hot   = stage_a_hot;
+    // A current header waits while its port holds a result, and an old one
+    // is consumed with its address beats and dropped. res_ready is low only
+    // while a header waits.
+    wire res_fire   = res_valid && res_ready;
+    wire head_fire  = res_fire && !res_body;
+    wire head_free  = !park_busy[head_port] && slot_any;
+    wire head_take  = head_fire && head_current && head_free;
+    wire head_hold  = head_fire && head_current && !head_free;
+    wire wait_take  = res_wait && res_active && res_epoch == epoch && !epoch_bump
+                      && !park_busy[res_port] && slot_any;
+    wire wait_drop  = res_wait && res_active && (res_epoch != epoch || epoch_bump);
+    wire res_take   = head_take || wait_take;
+    wire [1:0] take_port = res_wait ? res_port : head_port;
+    wire take_store = head_take ? head_verdict == `V_TRANSLATE
+                                : wait_take && res_verdict == `V_TRANSLATE;
 
-    always @(posedge clk)
-        if (stage_a_store)
-            addr_mem[stage_a_slot] <= {stage_a_rule, stage_a_addr};
+    wire word_fire  = res_fire && res_body;
+    wire word_last  = res_word == LAST_INDEX;
+    wire res_done   = word_fire && word_last && res_keep && !epoch_bump;
 
-    // address sum, four halves per group, then fold
-    reg  [17:0]       group_sum [0:GROUPS-1];
-    reg               stage_b_valid, stage_c_valid;
-    reg  [1:0]        stage_b_port, stage_c_port;
-    reg  [5:0]        stage_b_seq, stage_c_seq;
-    reg  [3:0]        stage_b_epoch, stage_c_epoch;
-    reg  [4:0]        stage_b_verdict, stage_c_verdict;
-    reg  [SLOT_W-1:0] stage_b_slot, stage_c_slot;
-    reg  [19:0]       total_sum;
-
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : group
-            always @(posedge clk)
-                group_sum[g] <= ({2'b0, stage_a_addr[64*g+15:64*g]}    + {2'b0, stage_a_addr[64*g+31:64*g+16]})
-                              + ({2'b0, stage_a_addr[64*g+47:64*g+32]} + {2'b0, stage_a_addr[64*g+63:64*g+48]});
-        end
-    endgenerate
-
-    integer n;
-    always @* begin
-        total_sum = 20'd0;
-        for (n = 0; n < GROUPS; n = n + 1)
-            total_sum = total_sum + {2'b00, group_sum[n]};
-    end
-
-    reg [19:0] stage_c_sum;
-    wire [16:0] fold_once  = {1'b0, stage_c_sum[15:0]} + {13'd0, stage_c_sum[19:16]};
-    wire [15:0] fold_twice = fold_once[15:0] + {15'd0, fold_once[16]};
+    // A reset of the lookup side empties the result FIFO, and an epoch bump
+    // makes a result in progress old, so a result cut short gives back its
+    // port and slot. After a bump its remaining beats are consumed unstored.
+    wire res_abort  = (!res_active || epoch_bump) && res_body && res_keep;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            stage_b_valid <= 1'b0;
-            stage_c_valid <= 1'b0;
+            res_body  <= 1'b0;
+            res_wait  <= 1'b0;
+            res_keep  <= 1'b0;
+            res_store <= 1'b0;
+            res_ready <= 1'b1;
+        end else if (!res_active) begin
+            res_body  <= 1'b0;
+            res_wait  <= 1'b0;
+            res_keep  <= 1'b0;
+            res_store <= 1'b0;
+            res_ready <= 1'b1;
         end else begin
-            stage_b_valid <= stage_a_valid;
-            stage_c_valid <= stage_b_valid;
+            if (head_fire) begin
+                res_body <= 1'b1;
+                res_wait <= head_hold;
+            end else if (word_fire && word_last)
+                res_body <= 1'b0;
+            if (wait_take || wait_drop)
+                res_wait <= 1'b0;
+            if (head_fire || res_wait) begin
+                res_keep  <= res_take;
+                res_store <= take_store;
+            end else if (res_abort) begin
+                res_keep  <= 1'b0;
+                res_store <= 1'b0;
+            end
+            res_ready <= !(head_hold || (res_wait && !wait_take && !wait_drop));
         end
 
     always @(posedge clk) begin
-        stage_b_port    <= stage_a_port;
-        stage_b_seq     <= stage_a_seq;
-        stage_b_epoch   <= stage_a_epoch;
-        stage_b_verdict <= stage_a_verdict;
-        stage_b_slot    <= stage_a_slot;
-        stage_c_port    <= stage_b_port;
-        stage_c_seq     <= stage_b_seq;
-        stage_c_epoch   <= stage_b_epoch;
-        stage_c_verdict <= stage_b_verdict;
-        stage_c_slot    <= stage_b_slot;
-        stage_c_sum     <= total_sum;
+        if (head_fire) begin
+            res_word    <= 2'd0;
+            res_port    <= head_port;
+            res_seq     <= head_tag[5:0];
+            res_epoch   <= head_epoch;
+            res_verdict <= head_verdict;
+            res_rule    <= res_data[`RESB_RULE];
+        end else if (word_fire)
+            res_word <= res_word + 2'd1;
+        if (res_take)
+            res_slot <= slot_pick;
     end
 
+    // address store, {slot, word}
+    localparam STORE_ROWS = 64;
+    reg  [63:0] store_q;
+    wire [3:0]  res_row       = res_slot;
+    wire [5:0]  store_wr_addr = {res_row, res_word};
+    wire        store_we      = word_fire && res_store;
+    wire        store_rd_en;
+    wire [5:0]  store_rd_addr;
+
+    // A slot is either written by a result or read by a job, never both in
+    // one cycle, so no read-during-write logic is built.
+    (* ram_style = "block", no_rw_check *)
+    reg  [63:0] addr_store [0:STORE_ROWS-1];
+
     always @(posedge clk)
-        if (stage_c_valid && stage_c_verdict == `V_TRANSLATE)
-            asum_mem[stage_c_slot] <= fold_twice;
+        if (store_we)
+            addr_store[store_wr_addr] <= res_data[63:0];
+
+    always @(posedge clk)
+        if (store_rd_en)
+            store_q <= addr_store[store_rd_addr];
 
     // ------------------------------------------------------------------------
     // Decision, one ingress port per cycle in rotation
     // ------------------------------------------------------------------------
     reg  [1:0]        turn;
     reg  [1:0]        snap_port;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [REC_W-1:0]  snap_desc;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0]       snap_end;
     reg  [15:0]       snap_sum;
     reg               snap_match, snap_ok, snap_go, snap_flush;
     reg  [4:0]        snap_result;
     reg  [SLOT_W-1:0] snap_slot;
+    reg  [7:0]        snap_rule;
     reg  [2:0]        snap_egress;
 
     // The heads are read one cycle, compared the next and decided the third.
@@ -542,7 +638,7 @@ module admission #(
                        && park_seq[look_port] == look_record[`REC_SEQ]
                        && park_epoch[look_port] == look_record[`REC_EPOCH];
     wire look_stale  = look_lookup && park_valid[look_port] && !look_match;
-    wire look_busy   = park_busy[look_port] || (res_take && res_port == look_port);
+    wire look_busy   = park_busy[look_port] || (res_take && take_port == look_port);
     wire look_lost   = look_lookup && !look_busy && look_record[`REC_EPOCH] != epoch_next;
 
     always @(posedge clk or posedge rst)
@@ -564,6 +660,7 @@ module admission #(
         snap_match  <= look_match;
         snap_result <= park_verdict[look_port];
         snap_slot   <= park_slot[look_port];
+        snap_rule   <= park_rule[look_port];
         snap_egress <= look_egress;
     end
 
@@ -624,95 +721,120 @@ module admission #(
                         && snap_result == `V_TRANSLATE;
 
     // ------------------------------------------------------------------------
-    // Egress queues: index entries, a loader and one head register each
+    // Egress queues: index entries and the job loader
     // ------------------------------------------------------------------------
     reg  [ENTRY_W-1:0] entry_mem [0:15];
     reg  [1:0]         queue_wr [0:3];
     reg  [1:0]         queue_rd [0:3];
 
     wire [ENTRY_W-1:0] entry_new;
-    assign entry_new[`ENT_L4SUM] = snap_sum;
-    assign entry_new[`ENT_FIRST] = snap_desc[`REC_FIRST];
-    assign entry_new[`ENT_FRAG]  = snap_desc[`REC_FRAG];
-    assign entry_new[`ENT_L4]    = snap_desc[`REC_L4];
-    assign entry_new[`ENT_PROTO] = snap_desc[`REC_PROTO];
-    assign entry_new[`ENT_LEN]   = snap_end[13:0];
-    assign entry_new[`ENT_START] = snap_desc[`REC_START];
-    assign entry_new[`ENT_PORT]  = snap_port;
-    assign entry_new[`ENT_SLOT]  = snap_slot;
+    assign entry_new[`JOB_PORT]       = snap_port;
+    assign entry_new[`JOB_START]      = snap_desc[`REC_START];
+    assign entry_new[`JOB_LEN]        = snap_end[13:0];
+    assign entry_new[`JOB_PROTO]      = snap_desc[`REC_PROTO];
+    assign entry_new[`JOB_L4_OFFSET]  = snap_desc[`REC_L4];
+    assign entry_new[`JOB_FRAG]       = snap_desc[`REC_FRAG];
+    assign entry_new[`JOB_FIRST_FRAG] = snap_desc[`REC_FIRST];
+    assign entry_new[`JOB_RULE]       = snap_rule;
+    assign entry_new[`JOBB_L4_SUM]    = snap_sum;
+    assign entry_new[`ENT_SLOT]       = snap_slot;
 
     // The row at queue_wr is free, because a queue holds at most three of its
     // four rows, so it is written on every cycle and only accept moves it.
     always @(posedge clk)
         entry_mem[{queue, queue_wr[queue]}] <= entry_new;
 
-    reg [3:0]           head_valid, loading;
-    reg [`JOB_W-1:0]    head_job [0:3];
-    reg [15:0]          head_sum [0:3];
+    // A head is busy from its pick to job_done. An entry stays in its queue
+    // fill until its last address word is read, so that the slots cover
+    // four parks and every queued job.
+    reg  [3:0] head_busy;
+    reg        fetch_valid;
+    reg  [1:0] fetch_queue;
+    reg  [3:0] fetch_row;
+
+    reg                send_valid;
+    reg  [2:0]         send_step;
+    reg  [1:0]         send_queue;
+    reg  [ENTRY_W-1:0] send_entry;
+
+    wire send_last = send_step == LAST_STEP;
+    wire send_near = send_step == PICK_STEP || send_last;
+    wire pick_ok   = !fetch_valid && (!send_valid || send_near);
 
     reg [3:0] load_pick;
     integer l;
     always @* begin
         load_pick = 4'd0;
         for (l = 3; l >= 0; l = l - 1)
-            if (!head_valid[l] && !loading[l] && queue_fill[l] != 0)
+            if (!head_busy[l] && queue_fill[l] != 0)
                 load_pick = 4'd1 << l;
     end
-    wire       load_start = |load_pick;
+    wire       load_start = pick_ok && |load_pick;
     wire [1:0] load_queue = load_pick[1] ? 2'd1 : load_pick[2] ? 2'd2 :
                             load_pick[3] ? 2'd3 : 2'd0;
 
-    // The pick is registered with its row address a cycle ahead of the
-    // entry read, to keep the queue state off the LUT RAM address.
-    reg                fetch_valid, load_valid;
-    reg  [1:0]         fetch_queue, load_q;
-    reg  [3:0]         fetch_row;
-    reg  [ENTRY_W-1:0] load_entry;
+    wire               send_release = send_valid && send_last;
+    wire [SLOT_W-1:0]  send_slot    = send_entry[`ENT_SLOT];
+
+    assign store_rd_en   = send_valid && !send_last;
+    wire [3:0] send_row  = send_slot;
+    assign store_rd_addr = {send_row, send_step[1:0]};
 
     always @(posedge clk) begin
         fetch_queue <= load_queue;
         fetch_row   <= {load_queue, queue_rd[load_queue]};
-        load_q      <= fetch_queue;
-        load_entry  <= entry_mem[fetch_row];
+        if (fetch_valid) begin
+            send_queue <= fetch_queue;
+            send_entry <= entry_mem[fetch_row];
+        end
     end
 
-    wire [SLOT_W-1:0]      load_slot = load_entry[`ENT_SLOT];
-    wire [8+ADDRESS_W-1:0] load_addr = addr_mem[load_slot];
+    // The address word is registered once behind the block RAM, so the beats
+    // leave a cycle after their send step, with beat 0 still taken from the
+    // entry of that job.
+    reg        out_valid, out_first;
+    reg [1:0]  out_queue;
+    reg [63:0] store_word;
 
-    reg [`JOB_W-1:0] load_job;
-    always @* begin
-        load_job = {`JOB_W{1'b0}};
-        load_job[`JOB_PORT]       = load_entry[`ENT_PORT];
-        load_job[`JOB_START]      = load_entry[`ENT_START];
-        load_job[`JOB_LEN]        = load_entry[`ENT_LEN];
-        load_job[`JOB_PROTO]      = load_entry[`ENT_PROTO];
-        load_job[`JOB_L4_OFFSET]  = load_entry[`ENT_L4];
-        load_job[`JOB_FRAG]       = load_entry[`ENT_FRAG];
-        load_job[`JOB_FIRST_FRAG] = load_entry[`ENT_FIRST];
-        load_job[`JOB_RULE]       = load_addr[8+ADDRESS_W-1 -: 8];
-        load_job[50 +: ADDRESS_W] = load_addr[ADDRESS_W-1:0];
-        load_job[`JOB_L4_SUM]     = load_entry[`ENT_L4SUM];
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fetch_valid <= 1'b0;
+            send_valid  <= 1'b0;
+            send_step   <= 3'd0;
+            out_valid   <= 1'b0;
+            job_valid   <= 1'b0;
+            job_egress  <= 2'd0;
+        end else begin
+            fetch_valid <= load_start;
+            if (fetch_valid) begin
+                send_valid <= 1'b1;
+                send_step  <= 3'd0;
+            end else if (send_valid) begin
+                if (send_last)
+                    send_valid <= 1'b0;
+                else
+                    send_step <= send_step + 3'd1;
+            end
+            out_valid  <= send_valid;
+            job_valid  <= out_valid;
+            job_egress <= out_queue;
+        end
+
+    always @(posedge clk) begin
+        out_first  <= send_step == 3'd0;
+        out_queue  <= send_queue;
+        store_word <= store_q;
+        if (out_first)
+            job_data <= {6'd0, send_entry[`ENT_BEAT]};
+        else
+            job_data <= {8'd0, store_word};
     end
-
-    always @(posedge clk)
-        if (load_valid) begin
-            head_job[load_q] <= load_job;
-            head_sum[load_q] <= asum_mem[load_slot];
-        end
-
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : head
-            assign job_valid[g] = head_valid[g];
-            assign job_data[g*`JOB_W +: `JOB_W] = head_job[g];
-            assign job_sum[g*16 +: 16] = head_sum[g];
-        end
-    endgenerate
 
     // queue fill after this cycle
     generate
         for (g = 0; g < 4; g = g + 1) begin : fill
             assign queue_next[g] = queue_fill[g] + {{(QPTR_W-1){1'b0}}, accept && queue == g}
-                                                 - {{(QPTR_W-1){1'b0}}, load_valid && load_q == g};
+                                                 - {{(QPTR_W-1){1'b0}}, send_release && send_queue == g};
         end
     endgenerate
 
@@ -736,6 +858,7 @@ module admission #(
                 park_verdict[i]    <= 5'd0;
                 park_seq[i]        <= 6'd0;
                 park_epoch[i]      <= 4'd0;
+                park_rule[i]       <= 8'd0;
                 queue_wr[i]        <= 2'd0;
                 queue_rd[i]        <= 2'd0;
                 queue_fill[i]      <= 0;
@@ -749,10 +872,7 @@ module admission #(
             park_busy   <= 4'd0;
             park_valid  <= 4'd0;
             slot_free   <= {SLOTS{1'b1}};
-            head_valid  <= 4'd0;
-            loading     <= 4'd0;
-            fetch_valid <= 1'b0;
-            load_valid  <= 1'b0;
+            head_busy   <= 4'd0;
             rel_a_valid <= 1'b0;
             rel_a_port  <= 2'd0;
             rel_a_start <= 9'd0;
@@ -794,13 +914,16 @@ module admission #(
 
             // results
             if (res_take)
-                park_busy[res_port] <= 1'b1;
-            if (stage_c_valid) begin
-                park_valid[stage_c_port]   <= 1'b1;
-                park_slot[stage_c_port]    <= stage_c_slot;
-                park_verdict[stage_c_port] <= stage_c_verdict;
-                park_seq[stage_c_port]     <= stage_c_seq;
-                park_epoch[stage_c_port]   <= stage_c_epoch;
+                park_busy[take_port] <= 1'b1;
+            if (res_abort)
+                park_busy[res_port] <= 1'b0;
+            if (res_done) begin
+                park_valid[res_port]   <= 1'b1;
+                park_slot[res_port]    <= res_slot;
+                park_verdict[res_port] <= res_verdict;
+                park_seq[res_port]     <= res_seq;
+                park_epoch[res_port]   <= res_epoch;
+                park_rule[res_port]    <= res_rule;
             end
 
             // full flags from the pointers after this cycle
@@ -825,27 +948,23 @@ module admission #(
                 queue_wr[queue] <= queue_wr[queue] + 2'd1;
 
             // loader
-            fetch_valid <= load_start;
-            load_valid  <= fetch_valid;
-            if (load_start) begin
-                loading[load_queue]  <= 1'b1;
-                queue_rd[load_queue] <= queue_rd[load_queue] + 2'd1;
-            end
-            if (load_valid) begin
-                loading[load_q]    <= 1'b0;
-                head_valid[load_q] <= 1'b1;
-            end
+            for (i = 0; i < 4; i = i + 1)
+                if (load_start && load_queue == i[1:0]) begin
+                    head_busy[i] <= 1'b1;
+                    queue_rd[i]  <= queue_rd[i] + 2'd1;
+                end else if (job_done[i])
+                    head_busy[i] <= 1'b0;
 
-            // slots: taken from stage A, given back by a drop or a load
+            // slots: taken by a result, given back by a drop, an aborted
+            // result or the last address word of a job
             for (i = 0; i < SLOTS; i = i + 1)
                 if ((release_slot && snap_slot == i[SLOT_W-1:0])
-                    || (load_valid && load_slot == i[SLOT_W-1:0]))
+                    || (send_release && send_slot == i[SLOT_W-1:0])
+                    || (res_abort && res_store && res_slot == i[SLOT_W-1:0]))
                     slot_free[i] <= 1'b1;
-                else if (slot_taken && slot_taken_hot[i])
+                else if (take_store && slot_pick == i[SLOT_W-1:0])
                     slot_free[i] <= 1'b0;
             for (i = 0; i < 4; i = i + 1) begin
-                if (job_ready[i] && head_valid[i])
-                    head_valid[i] <= 1'b0;
                 queue_fill[i] <= queue_next[i];
                 queue_full[i] <= queue_next[i] == QUEUE_DEPTH;
             end
@@ -876,12 +995,8 @@ endmodule
 `undef REC_EPOCH
 `undef REC_LOST
 `undef REC_FLOW
-`undef ENT_L4SUM
-`undef ENT_FIRST
-`undef ENT_FRAG
-`undef ENT_L4
-`undef ENT_PROTO
-`undef ENT_LEN
-`undef ENT_START
-`undef ENT_PORT
+`undef CMD_SLOT
+`undef CMD_PORT
+`undef CMD_HEADER
+`undef ENT_BEAT
 `undef ENT_SLOT

@@ -10,12 +10,14 @@ module frame_rebuild #(
     input  wire                 clk,
     input  wire                 rst,
 
-    // a job stays at its queue head while its frame is rebuilt and is taken
-    // (job_ready) when the frame is finished
-    input  wire [3:0]           job_valid,
-    output wire [3:0]           job_ready,
-    input  wire [4*`JOB_W-1:0]  job_data,
-    input  wire [4*16-1:0]      job_sum,
+    // job beats, one message at a time with no gaps and no ready. Bits 71:66
+    // of a beat are zero.
+    input  wire                 job_valid,
+    input  wire [1:0]           job_egress,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [`BEAT_W-1:0]   job_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg  [3:0]           job_done,
 
     output reg                  pb_rd_en,
     output reg  [10:0]          pb_rd_addr,
@@ -47,8 +49,133 @@ module frame_rebuild #(
     localparam [7:0]  BODY_FIRST = DIRECTION ? 8'd3 : 8'd6;
     localparam [11:0] RULE_BASE  = 12'h200 + 12'd256 * DIRECTION;
 
-    genvar g;
+    genvar g, k;
     integer i;
+
+    // ------------------------------------------------------------------------
+    // Job heads, assembled from the beats
+    // ------------------------------------------------------------------------
+    localparam ADDRESS_W = DIRECTION ? 256 : 64;
+    localparam WORDS     = ADDRESS_W / `ADDR_WORD_W;
+    localparam BEATS     = DIRECTION ? `DN_JOB_BEATS : `UP_JOB_BEATS;
+
+    reg  [2:0] beat;
+    wire       beat_head = beat == 3'd0;
+    wire       beat_last = beat == BEATS - 1;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            beat <= 3'd0;
+        else if (job_valid)
+            beat <= beat_last ? 3'd0 : beat + 3'd1;
+
+    wire [4*`JOB_W-1:0] head_job;
+    reg  [15:0]         head_sum [0:3];
+    reg  [3:0]          head_valid;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : head
+            wire                 take = job_valid && job_egress == g;
+            reg  [49:0]          fields;
+            reg  [15:0]          l4_sum;
+            reg  [ADDRESS_W-1:0] address;
+            reg  [`JOB_W-1:0]    job;
+
+            always @(posedge clk)
+                if (take && beat_head) begin
+                    fields <= job_data[`JOBB_HEAD];
+                    l4_sum <= job_data[`JOBB_L4_SUM];
+                end
+
+            for (k = 0; k < WORDS; k = k + 1) begin : word
+                always @(posedge clk)
+                    if (take && beat == k + 1)
+                        address[`ADDR_WORD_W*k +: `ADDR_WORD_W] <= job_data[`ADDR_WORD_W-1:0];
+            end
+
+            always @* begin
+                job                  = {`JOB_W{1'b0}};
+                job[`JOBB_HEAD]      = fields;
+                job[50 +: ADDRESS_W] = address;
+                job[`JOB_L4_SUM]     = l4_sum;
+            end
+
+            assign head_job[g*`JOB_W +: `JOB_W] = job;
+        end
+    endgenerate
+
+    // Address sum in ones' complement and carry-save form, every carry vector
+    // rotated into bit 0 because 2^16 is 1 modulo 0xFFFF. Each address word is
+    // reduced to a pair as it arrives and added to the running pair in the
+    // next cycle, where the last pair is resolved with end-around carry. A
+    // pair is zero only when every half is, so the result equals a fold of
+    // the exact sum.
+    function [31:0] csa;
+        input [15:0] a, b, c;
+        reg   [15:0] carry;
+        begin
+            carry = (a & b) | (a & c) | (b & c);
+            csa   = {carry[14:0], carry[15], a ^ b ^ c};
+        end
+    endfunction
+
+    wire [31:0] half_3 = csa(job_data[63:48], job_data[47:32], job_data[31:16]);
+    wire [31:0] half_2 = csa(half_3[15:0], half_3[31:16], job_data[15:0]);
+
+    reg        word_valid, word_last;
+    reg [1:0]  word_egress;
+    reg [15:0] word_s, word_c;
+    reg [15:0] total_s, total_c;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            word_valid <= 1'b0;
+        else
+            word_valid <= job_valid && !beat_head;
+
+    always @(posedge clk) begin
+        word_last   <= beat_last;
+        word_egress <= job_egress;
+        word_s      <= half_2[15:0];
+        word_c      <= half_2[31:16];
+    end
+
+    wire [31:0] pair_3   = csa(total_s, total_c, word_s);
+    wire [31:0] pair_2   = csa(pair_3[15:0], pair_3[31:16], word_c);
+
+    // end-around carry by carry select
+    wire [16:0] add_0    = {1'b0, pair_2[15:0]} + {1'b0, pair_2[31:16]};
+    wire [15:0] add_1    = pair_2[15:0] + pair_2[31:16] + 16'd1;
+    wire [15:0] resolved = add_0[16] ? add_1 : add_0[15:0];
+
+    // The pair is cleared by the last word, so the next job starts from zero
+    // without a select in the add.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            total_s <= 16'd0;
+            total_c <= 16'd0;
+        end else if (word_valid) begin
+            total_s <= word_last ? 16'd0 : pair_2[15:0];
+            total_c <= word_last ? 16'd0 : pair_2[31:16];
+        end
+
+    always @(posedge clk)
+        if (word_valid && word_last)
+            head_sum[word_egress] <= resolved;
+
+    // A head is valid from its sum until its frame is finished, and job_done
+    // follows one cycle after the head is freed.
+    reg [3:0] done_grant;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            head_valid <= 4'd0;
+            job_done   <= 4'd0;
+        end else begin
+            head_valid <= (head_valid & ~done_grant)
+                        | ({4{word_valid && word_last}} & (4'd1 << word_egress));
+            job_done   <= done_grant;
+        end
 
     wire [3:0]  read_want, read_more;
     wire [10:0] read_addr  [0:3];
@@ -191,7 +318,7 @@ module frame_rebuild #(
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : job_field
-            wire [`JOB_W-1:0] job = job_data[g*`JOB_W +: `JOB_W];
+            wire [`JOB_W-1:0] job = head_job[g*`JOB_W +: `JOB_W];
             assign job_len[g]   = job[`JOB_LEN];
             assign job_proto[g] = job[`JOB_PROTO];
         end
@@ -337,16 +464,14 @@ module frame_rebuild #(
     // ------------------------------------------------------------------------
     // Egress contexts
     // ------------------------------------------------------------------------
-    reg [3:0] done_grant;
-
     generate
         for (g = 0; g < 4; g = g + 1) begin : egress
             rebuild_context #(.DIRECTION(DIRECTION)) engine (
                 .clk             (clk),
                 .rst             (rst),
-                .job_valid       (job_valid[g]),
-                .job_data        (job_data[g*`JOB_W +: `JOB_W]),
-                .job_sum         (job_sum[g*16 +: 16]),
+                .job_valid       (head_valid[g]),
+                .job_data        (head_job[g*`JOB_W +: `JOB_W]),
+                .job_sum         (head_sum[g]),
                 .own_mac         (own_mac[g*48 +: 48]),
                 .next_hop_mac    (next_hop_mac[g*48 +: 48]),
                 .size_load       (size_valid[2] && size_context[2] == g),
@@ -385,8 +510,7 @@ module frame_rebuild #(
         end
     endgenerate
 
-    assign tx_error  = 4'd0;
-    assign job_ready = done_grant;
+    assign tx_error = 4'd0;
 
     // ------------------------------------------------------------------------
     // Completion: ring release and counter events

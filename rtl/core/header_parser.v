@@ -7,30 +7,32 @@
 module header_parser #(
     parameter DIRECTION = 0
 ) (
-    input  wire         clk,
-    // Every context field is written by the first words of its frame, so the
-    // parser needs no reset.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire         rst,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         enable,
-    input  wire [191:0] port_mac,
-    input  wire [31:0]  relay_ipv4,
+    input  wire                   clk,
+    // Only the header store slots are reset. Every other context field is
+    // written by the first words of its frame.
+    input  wire                   rst,
+    input  wire                   enable,
+    input  wire [191:0]           port_mac,
+    input  wire [31:0]            relay_ipv4,
 
-    input  wire         sn_valid,
-    input  wire [1:0]   sn_port,
-    input  wire         sn_first,
-    input  wire         sn_last,
-    input  wire [8:0]   sn_index,
-    input  wire [8:0]   sn_start,
-    input  wire [63:0]  sn_data,
-    input  wire [2:0]   sn_bytes,
+    input  wire                   sn_valid,
+    input  wire [1:0]             sn_port,
+    input  wire                   sn_first,
+    input  wire                   sn_last,
+    input  wire [8:0]             sn_index,
+    input  wire [8:0]             sn_start,
+    input  wire [63:0]            sn_data,
+    input  wire [2:0]             sn_bytes,
 
-    output reg          desc_valid,
-    output reg  [305:0] desc_data,
-    output reg          sum_valid,
-    output reg  [1:0]   sum_port,
-    output wire [15:0]  l4_sum
+    output reg                    desc_valid,
+    output reg  [`PREC_W-1:0]     desc_data,
+    output reg                    sum_valid,
+    output reg  [1:0]             sum_port,
+    output wire [15:0]            l4_sum,
+
+    output reg                    hs_wr_en,
+    output reg  [`HS_ADDR_W-1:0]  hs_wr_addr,
+    output reg  [63:0]            hs_wr_data
 );
 
     localparam UP = DIRECTION == 0;
@@ -63,7 +65,8 @@ module header_parser #(
     reg         ver_ok     [0:3];
     reg         ihl_ok     [0:3];
     reg         csum_ok    [0:3];
-    reg  [16:0] ip_end     [0:3];
+    (* ram_style = "logic" *)
+    reg  [16:0] end_mark   [0:3];
     reg         ip_short   [0:3];
     reg         l4_short   [0:3];
     reg         hop_low    [0:3];
@@ -80,12 +83,13 @@ module header_parser #(
     reg         udp_room   [0:3];
     reg         udp_zero   [0:3];
     reg  [15:0] l4_port    [0:3];
-    reg  [127:0] addr_src  [0:3];
-    reg  [127:0] addr_dst  [0:3];
+    reg  [7:0]  flow_part  [0:3];
+    reg  [`HS_SLOTS_LOG2-1:0] slot [0:3];
     (* ram_style = "logic" *)
     reg  [15:0] acc_sum    [0:3];
     (* ram_style = "logic" *)
     reg  [15:0] acc_carry  [0:3];
+    (* ram_style = "logic" *)
     reg  [16:0] ip_last    [0:3];
     (* ram_style = "logic" *)
     reg  [7:0]  sum_mask   [0:3];
@@ -104,8 +108,14 @@ module header_parser #(
                            w_etype == ETYPE_VLAN ? ET_VLAN :
                            w_etype == ETYPE_ARP  ? ET_ARP  : ET_OTHER;
 
-    wire [47:0] own_mac  = port_mac[48*p +: 48];
-    wire        mac_ok_w = w[56] | (w[63:16] == own_mac);
+    // destination against every own address, ahead of the port select
+    genvar g;
+    wire [3:0]  mac_match;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : mac_compare
+            assign mac_match[g] = w[56] | (w[63:16] == port_mac[48*g +: 48]);
+        end
+    endgenerate
 
     // Upstream word 2: payload length, next header, hop limit
     wire [15:0] w_plen   = w[47:32];
@@ -147,7 +157,6 @@ module header_parser #(
     // no reset.
     wire [7:0]  mask = sn_first ? 8'h00 : sum_mask[p];
     wire [63:0] byte_mask;
-    genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : mask_bytes
             assign byte_mask[63-8*g -: 8] = {8{mask[g]}};
@@ -191,23 +200,36 @@ module header_parser #(
     wire [15:0] hdr_c    = hdr_pair[31:16];
     wire        csum_w   = (hdr_s == ~hdr_c) || (&hdr_s && &hdr_c);
 
-    // Byte mask for the next word of this port
-    wire [9:0]  next_index = {1'b0, sn_index} + 10'd1;
-    wire [16:0] end_now    = ip_end[p];
+    // Byte mask for the next word of this port. The end mark holds the IP end
+    // less one word, so the current index is compared without an increment,
+    // and the compares are made for every port ahead of the port select.
+    wire [3:0]  before_port, at_port;
+    wire [2:0]  end_byte_port [0:3];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : end_compare
+            assign before_port[g]   = {5'd0, sn_index} < end_mark[g][16:3];
+            assign at_port[g]       = {5'd0, sn_index} == end_mark[g][16:3];
+            assign end_byte_port[g] = end_mark[g][2:0];
+        end
+    endgenerate
+
+    wire        before_end = before_port[p];
+    wire        at_end     = at_port[p];
+    wire [2:0]  end_byte   = end_byte_port[p];
+
     wire [6:0]  l4_off     = UP ? (frag[p] ? 7'd62 : 7'd54) : 7'd34;
     wire [3:0]  start_word = l4_off[6:3];
     wire [2:0]  start_byte = l4_off[2:0];
-    wire        past_start = next_index > {6'd0, start_word};
-    wire        at_start   = next_index == {6'd0, start_word};
-    wire        before_end = {4'd0, next_index} < end_now[16:3];
-    wire        at_end     = {4'd0, next_index} == end_now[16:3];
+    wire        past_start = sn_index >= {5'd0, start_word};
+    wire        at_start   = sn_index == {5'd0, start_word} - 9'd1;
     wire [7:0]  from_start = past_start ? 8'hFF : at_start ? 8'hFF << start_byte : 8'h00;
-    wire [7:0]  until_end  = before_end ? 8'hFF : at_end ? ~(8'hFF << end_now[2:0]) : 8'h00;
+    wire [7:0]  until_end  = before_end ? 8'hFF : at_end ? ~(8'hFF << end_byte) : 8'h00;
     wire [7:0]  mask_l4    = from_start & until_end;
 
-    wire [7:0]  mask_next = !UP && (next_index == 10'd2 || next_index == 10'd3) ? 8'hFF :
-                            !UP && next_index == 10'd1                     ? 8'hC0 :
-                            next_index >= 10'd4                            ? mask_l4 : 8'h00;
+    wire [7:0]  mask_next = !UP && (sn_index == 9'd1 || sn_index == 9'd2) ? 8'hFF :
+                            !UP && sn_index == 9'd0                    ? 8'hC0 :
+                            sn_index >= 9'd3                           ? mask_l4 : 8'h00;
 
     // ------------------------------------------------------------------------
     // Context capture
@@ -222,7 +244,7 @@ module header_parser #(
 
         if (sn_valid) begin
             if (at0)
-                mac_ok[p] <= mac_ok_w;
+                mac_ok[p] <= mac_match[p];
             if (at1)
                 etype[p] <= etype_w;
 
@@ -230,7 +252,7 @@ module header_parser #(
                 if (at1)
                     ver_ok[p] <= w[15:12] == 4'd6;
                 if (at2) begin
-                    ip_end[p]     <= {1'b0, w_plen} + 17'd54;
+                    end_mark[p]   <= {1'b0, w_plen} + 17'd46;
                     ip_last[p]    <= {1'b0, w_plen} + 17'd53;
                     hop_low[p]    <= w[23:16] <= 8'd1;
                     frag[p]       <= nh_frag;
@@ -239,19 +261,14 @@ module header_parser #(
                     proto_ok[p]   <= nh_ok;
                     proto_icmp[p] <= nh_icmp;
                     l4_short[p]   <= up_short;
-                    addr_src[p][127:112] <= w[15:0];
+                    flow_part[p]  <= w[15:8] ^ w[7:0];
                 end
                 if (at3)
-                    addr_src[p][111:48] <= w;
-                if (at4) begin
-                    addr_src[p][47:0]    <= w[63:16];
-                    addr_dst[p][127:112] <= w[15:0];
-                    dst_punt[p]          <= w[15:8] == 8'hFF;
-                end
-                if (at5)
-                    addr_dst[p][111:48] <= w;
+                    flow_part[p] <= flow_part[p] ^ w[63:56] ^ w[55:48] ^ w[47:40]
+                                                 ^ w[39:32] ^ w[31:24] ^ w[23:16];
+                if (at4)
+                    dst_punt[p] <= w[15:8] == 8'hFF;
                 if (at6) begin
-                    addr_dst[p][47:0] <= w[63:16];
                     if (frag[p]) begin
                         proto[p]      <= w_b54;
                         proto_ok[p]   <= nh2_ok;
@@ -279,7 +296,7 @@ module header_parser #(
                     ihl_ok[p] <= w[11:8] == 4'd5;
                 end
                 if (at2) begin
-                    ip_end[p]     <= {1'b0, w_tlen} + 17'd14;
+                    end_mark[p]   <= {1'b0, w_tlen} + 17'd6;
                     ip_last[p]    <= {1'b0, w_tlen} + 17'd13;
                     ip_short[p]   <= w_tlen < 16'd20;
                     l4_short[p]   <= dn_short;
@@ -293,12 +310,11 @@ module header_parser #(
                     udp_room[p]   <= w_tlen >= 16'd28;
                 end
                 if (at3) begin
-                    addr_src[p][31:0]   <= w[47:16];
-                    addr_dst[p][31:16]  <= w[15:0];
-                    dst_punt[p]         <= w[15:0] == relay_ipv4[31:16];
+                    flow_part[p] <= w[47:40] ^ w[39:32] ^ w[31:24] ^ w[23:16] ^ w[15:8] ^ w[7:0];
+                    dst_punt[p]  <= w[15:0] == relay_ipv4[31:16];
                 end
                 if (at4) begin
-                    addr_dst[p][15:0] <= w[63:48];
+                    flow_part[p]      <= flow_part[p] ^ w[63:56] ^ w[55:48];
                     dst_punt[p]       <= dst_punt[p] && w[63:48] == relay_ipv4[15:0];
                     csum_ok[p]        <= csum_w;
                     icmp_echo[p]      <= v4_echo;
@@ -320,7 +336,15 @@ module header_parser #(
     wire [11:0] len_less  = {sn_index, last_byte};
 
     wire [1:0]  etype_n   = at1 ? etype_w : etype[p];
-    wire        too_long  = {5'd0, len_less} < ip_last[p];
+
+    // IP end against the frame length, per port ahead of the port select
+    wire [3:0]  long_port;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : length_compare
+            assign long_port[g] = {5'd0, len_less} < ip_last[g];
+        end
+    endgenerate
+    wire        too_long  = long_port[p];
 
     // Downstream fields that a short last word can still carry
     wire        csum_ok_n = at4 ? csum_w : csum_ok[p];
@@ -402,19 +426,66 @@ module header_parser #(
     end
 
     // ------------------------------------------------------------------------
-    // Descriptor
+    // Header store slots and write
+    // ------------------------------------------------------------------------
+    // A port moves to its next slot after a frame that needs a lookup. The
+    // slot advances from the registered record, which keeps the verdict off
+    // the slot enables. The next frame of the port can start in that cycle,
+    // so its first word takes the advanced slot through a bypass.
+    wire       advance      = desc_valid && desc_data[`PREC_VERDICT] == `V_TRANSLATE;
+    wire [1:0] advance_port = desc_data[`PREC_PORT];
+
+    wire [`HS_SLOTS_LOG2-1:0] slot_now [0:3];
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : slot_bypass
+            assign slot_now[g] = slot[g] + {{(`HS_SLOTS_LOG2-1){1'b0}}, advance && advance_port == g};
+        end
+    endgenerate
+
+    integer i;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (i = 0; i < 4; i = i + 1)
+                slot[i] <= {`HS_SLOTS_LOG2{1'b0}};
+        end else if (advance) begin
+            slot[advance_port] <= slot_now[advance_port];
+        end
+
+    always @(posedge clk) begin
+        hs_wr_en   <= sn_valid && sn_index[8:3] == 6'd0;
+        hs_wr_addr <= {p, slot_now[p], sn_index[2:0]};
+        hs_wr_data <= w;
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptor record
     // ------------------------------------------------------------------------
     // Protocol, L4 offset, fragment flags and L4 sum are defined once the L4
     // header has been placed (translate, fragment and ICMP verdicts), and the
-    // key for translated frames only. Other verdicts carry whatever the
-    // context holds.
+    // lookup port and flow hash for translated frames only. Other verdicts
+    // carry whatever the context holds.
     wire [15:0] port_n  = UP && at7 && !frag[p] && proto_icmp[p] ? w[47:32] :
                           UP && at7 && frag[p]                   ? w[15:0]  :
                           UP && at8 && frag[p] && proto_icmp[p]  ? w[47:32] : l4_port[p];
     wire        first_n = UP && at7 ? w[63:51] == 13'd0 : first_frag[p];
 
-    wire [272:0] key = UP ? {1'b1, port_n, addr_dst[p], addr_src[p]} :
-                            {192'd0, 1'b1, port_n, addr_src[p][31:0], addr_dst[p][31:0]};
+    wire [7:0]  flow_n  = flow_part[p] ^ port_n[15:8] ^ port_n[7:0];
+
+    reg  [`PREC_W-1:0] record;
+    always @* begin
+        record = {`PREC_W{1'b0}};
+        record[`PREC_VERDICT]     = verdict;
+        record[`PREC_PORT]        = p;
+        record[`PREC_START]       = sn_start;
+        record[`PREC_PROTO]       = proto[p];
+        record[`PREC_L4_OFFSET]   = l4_off;
+        record[`PREC_FRAG]        = frag[p];
+        record[`PREC_FIRST_FRAG]  = frag[p] & first_n;
+        record[`PREC_SLOT]        = slot_now[p];
+        record[`PREC_LOOKUP_PORT] = port_n;
+        record[`PREC_PORT_CHECK]  = 1'b1;
+        record[`PREC_FLOW]        = flow_n;
+    end
 
     // ------------------------------------------------------------------------
     // Registered outputs, one cycle after the last snoop word
@@ -424,8 +495,7 @@ module header_parser #(
 
     always @(posedge clk) begin
         desc_valid  <= sn_valid & sn_last;
-        desc_data   <= {frag[p] & first_n, frag[p], l4_off, proto[p], sn_start, p,
-                        verdict, key};
+        desc_data   <= record;
         sum_valid   <= sn_valid & sn_last;
         sum_port    <= p;
         final_sum   <= csa_4[15:0];

@@ -208,7 +208,7 @@
 `define JOBB_HEAD              49:0
 `define JOBB_L4_SUM            65:50
 
-`define UP_REQ_BEATS           5
+`define UP_REQ_BEATS           4
 `define DN_REQ_BEATS           2
 `define UP_RES_BEATS           2
 `define DN_RES_BEATS           5

@@ -37,8 +37,10 @@ module rgmii_mac (
     input  wire        tx_error,
     output reg         tx_reset_drop,
 
-    input  wire [2:0]  cnt_sel,
-    output reg  [47:0] cnt_value
+    output reg         cnt_valid,
+    output reg  [2:0]  cnt_counter,
+    output reg  [15:0] cnt_amount,
+    input  wire        cnt_taken
 );
 
     // The RX FIFO word is a frame stream word with the truncation flag on top,
@@ -86,10 +88,10 @@ module rgmii_mac (
     // Receive
     // ========================================================================
     wire              rx_wr_valid;
-    wire              rx_wr_ready;
     wire [RX_W-1:0]   rx_wr_data;
     wire              rx_frame_started;
     wire              rx_frame_lost;
+    reg               rx_room;
 
     rgmii_rx u_rx (
         .clk           (rx_clk),
@@ -97,11 +99,36 @@ module rgmii_mac (
         .rgmii_rx_ctl  (rgmii_rx_ctl),
         .rgmii_rxd     (rgmii_rxd),
         .fifo_valid    (rx_wr_valid),
-        .fifo_ready    (rx_wr_ready),
+        .fifo_ready    (rx_room),
         .fifo_data     (rx_wr_data),
         .frame_started (rx_frame_started),
         .frame_lost    (rx_frame_lost)
     );
+
+    // ------------------------------------------------------------------------
+    // RX FIFO write stage
+    // ------------------------------------------------------------------------
+    // A word taken from the receiver is written into the FIFO one cycle
+    // later from registers, so the frame logic stays off the block RAM write
+    // enable and data inputs. The receiver is offered room only while the
+    // FIFO has three free words, which covers the word being written, the
+    // word in this stage and the lag of the registered free count.
+    reg               rx_put_valid;
+    reg  [RX_W-1:0]   rx_put_data;
+    wire [9:0]        rx_fifo_free;
+
+    always @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst) begin
+            rx_room      <= 1'b0;
+            rx_put_valid <= 1'b0;
+        end else begin
+            rx_room      <= (rx_fifo_free >= 10'd3);
+            rx_put_valid <= rx_wr_valid & rx_room;
+        end
+    end
+
+    always @(posedge rx_clk)
+        rx_put_data <= rx_wr_data;
 
     wire              rx_fifo_valid;
     wire              rx_fifo_ready;
@@ -111,11 +138,11 @@ module rgmii_mac (
     async_fifo #(.WIDTH(RX_W), .DEPTH_LOG2(9)) u_rx_fifo (
         .wr_clk    (rx_clk),
         .wr_rst    (rx_rst),
-        .wr_valid  (rx_wr_valid),
-        .wr_ready  (rx_wr_ready),
-        .wr_data   (rx_wr_data),
+        .wr_valid  (rx_put_valid),
+        .wr_ready  (),
+        .wr_data   (rx_put_data),
         .wr_active (),
-        .wr_free   (),
+        .wr_free   (rx_fifo_free),
         .rd_clk    (core_clk),
         .rd_rst    (core_rst),
         .rd_valid  (rx_fifo_valid),
@@ -220,19 +247,39 @@ module rgmii_mac (
     wire              tx_wr_valid;
     wire              tx_wr_ready;
     wire              tx_wr_active;
+    wire              tx_move_valid;
+    wire              tx_move_ready;
+    wire [`FS_W-1:0]  tx_move_data;
     wire              tx_fifo_valid;
     wire              tx_fifo_ready;
     wire [`FS_W-1:0]  tx_fifo_data;
     wire              tx_fifo_active;
-    wire [9:0]        tx_fifo_level;
+    wire [4:0]        tx_fifo_level;
 
-    async_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(9)) u_tx_fifo (
+    // The 4 KB TX FIFO runs on core_clk alone and a 16-word LUT RAM FIFO
+    // crosses into tx_clk, so no block RAM output is timed at tx_clk. The
+    // block RAM clock-to-out alone is 5.05 ns, most of a 166 MHz period.
+    // The 16 words of the crossing FIFO are the 128 bytes that the start
+    // rule waits for. A TX reset empties both FIFOs.
+    tx_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(9)) u_tx_fifo (
+        .clk      (core_clk),
+        .arst     (core_rst | tx_rst),
+        .wr_valid (tx_wr_valid),
+        .wr_ready (tx_wr_ready),
+        .wr_data  ({tx_error, tx_bytes, tx_last, tx_data}),
+        .active   (tx_wr_active),
+        .rd_valid (tx_move_valid),
+        .rd_ready (tx_move_ready),
+        .rd_data  (tx_move_data)
+    );
+
+    async_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(4)) u_tx_cross (
         .wr_clk    (core_clk),
         .wr_rst    (core_rst),
-        .wr_valid  (tx_wr_valid),
-        .wr_ready  (tx_wr_ready),
-        .wr_data   ({tx_error, tx_bytes, tx_last, tx_data}),
-        .wr_active (tx_wr_active),
+        .wr_valid  (tx_move_valid),
+        .wr_ready  (tx_move_ready),
+        .wr_data   (tx_move_data),
+        .wr_active (),
         .wr_free   (),
         .rd_clk    (tx_clk),
         .rd_rst    (tx_rst),
@@ -316,7 +363,7 @@ module rgmii_mac (
         .fifo_valid     (tx_fifo_valid),
         .fifo_ready     (tx_fifo_ready),
         .fifo_data      (tx_fifo_data),
-        .fifo_level     (tx_fifo_level),
+        .fifo_level     ({5'd0, tx_fifo_level}),
         .fifo_active    (tx_fifo_active),
         .frame_ready    (tx_frame_ready),
         .frame_consumed (tx_frame_consumed),
@@ -406,24 +453,21 @@ module rgmii_mac (
     end
 
     // ========================================================================
-    // Port counters
+    // Port counter events
     // ========================================================================
-    reg  [47:0] rx_frames;
-    reg  [47:0] rx_octets;
-    reg  [47:0] rx_fcs_errors;
-    reg  [47:0] rx_truncated;
-    reg  [47:0] tx_frames;
-    reg  [47:0] tx_octets;
-    reg  [47:0] tx_underruns;
-    reg  [47:0] tx_reset_drops;
+    // The 48-bit port counters live in the counter bank. Each counter keeps
+    // its increments here until it is sent as one event with the amount, and
+    // one event is outstanding at a time, so the bank lane never overflows.
+    // Sends are at least 32 cycles apart, so eight ports take at most a
+    // quarter of the bank's events.
+    localparam [4:0] SEND_GAP = 5'd31;
 
     wire [3:0]  rx_word_bytes = rx_trunc ? 4'd0 :
                                 (!rx_last || rx_bytes == 3'd0) ? 4'd8 : {1'b0, rx_bytes};
     wire        rx_end        = rx_fire & rx_last;
     wire [10:0] rx_cut        = {10'd0, rx_end & rx_trunc} + {3'd0, rx_lost_new} + {1'b0, rx_reset_owed};
 
-    // Events are registered before the 48-bit adds, so the counters lag the
-    // streams by one cycle.
+    // Events are registered before they are added up
     reg         rx_end_q;
     reg         rx_fcs_q;
     reg  [3:0]  rx_bytes_q;
@@ -450,50 +494,91 @@ module rgmii_mac (
             rx_cut_q        <= rx_cut;
             done_good_q     <= done_valid && (done_kind == 2'd0);
             done_underrun_q <= done_valid && (done_kind == 2'd1);
-            done_length_q   <= done_length;
+            done_length_q   <= (done_valid && done_kind == 2'd0) ? done_length : 11'd0;
             drop_q          <= tx_reset_drop;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Pending amounts, counter c = 0 to 7 of the interface
+    // ------------------------------------------------------------------------
+    // A counter waits at most eight sends of about 40 cycles, 320 cycles, for
+    // its turn. 12 bits hold 320 events, 16 bits 320 cycles of bytes or cuts.
+    wire [127:0] count_step = {
+        {15'd0, drop_q},            {15'd0, done_underrun_q},
+        {5'd0, done_length_q},      {15'd0, done_good_q},
+        {5'd0, rx_cut_q},           {15'd0, rx_fcs_q},
+        {12'd0, rx_bytes_q},        {15'd0, rx_end_q}
+    };
+
+    reg  [2:0]   count_scan;
+    reg  [2:0]   count_slot;
+    reg  [4:0]   count_gap;
+    reg          count_waiting;
+    reg          count_pick;
+    reg  [7:0]   count_clear;
+    reg  [127:0] count_pending;
+    reg  [7:0]   count_nonzero;
+
+    // A counter is picked one cycle before it is sent, so the pick and the
+    // clear of the amount sent are registered ahead of the adders.
+    wire         count_pick_next = !count_waiting && count_gap == 5'd0 && count_nonzero[count_scan];
+
+    genvar c;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_count
+            localparam WIDTH = (c == 1 || c == 3 || c == 5) ? 16 : 12;
+
+            wire [WIDTH-1:0] kept = count_clear[c] ? {WIDTH{1'b0}} : count_pending[c*16 +: WIDTH];
+            wire [WIDTH-1:0] updated = kept + count_step[c*16 +: WIDTH];
+
+            always @(posedge core_clk or posedge core_rst) begin
+                if (core_rst) begin
+                    count_pending[c*16 +: 16] <= 16'd0;
+                    count_nonzero[c]          <= 1'b0;
+                end else begin
+                    count_pending[c*16 +: 16] <= {{(16-WIDTH){1'b0}}, updated};
+                    count_nonzero[c]          <= (updated != {WIDTH{1'b0}});
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Send one event at a time
+    // ------------------------------------------------------------------------
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            rx_frames      <= 48'd0;
-            rx_octets      <= 48'd0;
-            rx_fcs_errors  <= 48'd0;
-            rx_truncated   <= 48'd0;
-            tx_frames      <= 48'd0;
-            tx_octets      <= 48'd0;
-            tx_underruns   <= 48'd0;
-            tx_reset_drops <= 48'd0;
+            count_scan    <= 3'd0;
+            count_slot    <= 3'd0;
+            count_gap     <= 5'd0;
+            count_waiting <= 1'b0;
+            count_pick    <= 1'b0;
+            count_clear   <= 8'd0;
+            cnt_valid     <= 1'b0;
+            cnt_counter   <= 3'd0;
+            cnt_amount    <= 16'd0;
         end else begin
-            if (rx_end_q)
-                rx_frames <= rx_frames + 1'b1;
-            rx_octets <= rx_octets + {44'd0, rx_bytes_q};
-            if (rx_fcs_q)
-                rx_fcs_errors <= rx_fcs_errors + 1'b1;
-            rx_truncated <= rx_truncated + {37'd0, rx_cut_q};
-            if (done_good_q) begin
-                tx_frames <= tx_frames + 1'b1;
-                tx_octets <= tx_octets + {37'd0, done_length_q};
+            count_scan  <= count_scan + 3'd1;
+            count_pick  <= count_pick_next;
+            count_clear <= count_pick_next ? (8'd1 << count_scan) : 8'd0;
+            if (count_pick_next) begin
+                count_slot    <= count_scan;
+                count_gap     <= SEND_GAP;
+                count_waiting <= 1'b1;
+            end else begin
+                if (count_gap != 5'd0)
+                    count_gap <= count_gap - 5'd1;
+                if (cnt_taken)
+                    count_waiting <= 1'b0;
             end
-            if (done_underrun_q)
-                tx_underruns <= tx_underruns + 1'b1;
-            if (drop_q)
-                tx_reset_drops <= tx_reset_drops + 1'b1;
-        end
-    end
 
-    always @(*) begin
-        case (cnt_sel)
-            3'd0:    cnt_value = rx_frames;
-            3'd1:    cnt_value = rx_octets;
-            3'd2:    cnt_value = rx_fcs_errors;
-            3'd3:    cnt_value = rx_truncated;
-            3'd4:    cnt_value = tx_frames;
-            3'd5:    cnt_value = tx_octets;
-            3'd6:    cnt_value = tx_underruns;
-            default: cnt_value = tx_reset_drops;
-        endcase
+            cnt_valid <= count_pick;
+            if (count_pick) begin
+                cnt_counter <= count_slot;
+                cnt_amount  <= count_pending[count_slot*16 +: 16];
+            end
+        end
     end
 
 endmodule

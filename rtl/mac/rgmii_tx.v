@@ -60,6 +60,7 @@ module rgmii_tx (
     reg         underrun;
     reg         fifo_lost;
 
+    reg         frame_sent;
     reg  [7:0]  out_byte;
     reg         out_en;
     reg         out_er;
@@ -137,11 +138,11 @@ module rgmii_tx (
             out_er        <= 1'b0;
             out_feed      <= 1'b0;
             out_fcs       <= 1'b0;
-            status_valid  <= 1'b0;
+            frame_sent    <= 1'b0;
             status_kind   <= KIND_GOOD;
             status_length <= 11'd0;
         end else begin
-            status_valid <= 1'b0;
+            frame_sent   <= 1'b0;
             out_feed     <= (state == T_DATA) || (state == T_PAD);
             out_fcs      <= (state == T_FCS);
 
@@ -220,7 +221,7 @@ module rgmii_tx (
                     if (step == 4'd3) begin
                         step          <= 4'd0;
                         state         <= T_GAP;
-                        status_valid  <= 1'b1;
+                        frame_sent    <= 1'b1;
                         status_kind   <= underrun ? KIND_UNDERRUN : abort ? KIND_ABORT : KIND_GOOD;
                         status_length <= data_bytes;
                     end
@@ -280,6 +281,24 @@ module rgmii_tx (
             tx_byte <= out_fcs ? (fcs_byte ^ {8{~out_er}}) : out_byte;
             tx_en   <= out_en;
             tx_er   <= out_er;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Completion
+    // ------------------------------------------------------------------------
+    // The completion is given once the last FCS byte has left the output
+    // register, two cycles after its slot. A TX reset before then cuts the
+    // frame on the wire, and it must count as lost rather than as sent.
+    reg sent_delay;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sent_delay   <= 1'b0;
+            status_valid <= 1'b0;
+        end else begin
+            sent_delay   <= frame_sent;
+            status_valid <= sent_delay;
         end
     end
 

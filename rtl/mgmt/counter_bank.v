@@ -4,7 +4,8 @@
 
 module counter_bank #(
     parameter QUEUED = 6,
-    parameter FIXED  = 8
+    parameter FIXED  = 8,
+    parameter PORTS  = 8
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -17,6 +18,12 @@ module counter_bank #(
     input  wire [FIXED-1:0]       fixed_valid,
     input  wire [FIXED*12-1:0]    fixed_index,
 
+    // Port counter lanes, one event of counter 16p + c outstanding per port
+    input  wire [PORTS-1:0]       port_valid,
+    input  wire [PORTS*3-1:0]     port_counter,
+    input  wire [PORTS*16-1:0]    port_amount,
+    output reg  [PORTS-1:0]       port_taken,
+
     output reg                    event_overflow,
     output wire                   clearing,
 
@@ -26,17 +33,19 @@ module counter_bank #(
     output reg  [47:0]            latch_value
 );
 
-    localparam LANES = QUEUED + FIXED;
+    localparam LANES = QUEUED + FIXED + PORTS;
+    localparam FIRST_PORT = QUEUED + FIXED;
 
     // ------------------------------------------------------------------------
     // Queued lanes
     // ------------------------------------------------------------------------
     wire [LANES-1:0]    lane_valid;
     wire [LANES*12-1:0] lane_index;
-    wire [LANES*8-1:0]  lane_amount;
+    wire [LANES*16-1:0] lane_amount;
     reg  [LANES-1:0]    lane_pop;
     wire [QUEUED-1:0]   queue_full;
     wire [FIXED-1:0]    fixed_saturated;
+    wire [PORTS-1:0]    port_lost;
 
     genvar lane;
     generate
@@ -48,7 +57,7 @@ module counter_bank #(
             assign queue_full[lane]            = (tail - head) == 5'd16;
             assign lane_valid[lane]            = (tail != head);
             assign lane_index[lane*12 +: 12]   = slots[head[3:0]];
-            assign lane_amount[lane*8 +: 8]    = 8'd1;
+            assign lane_amount[lane*16 +: 16]  = 16'd1;
 
             always @(posedge clk) begin
                 if (event_valid[lane] && !queue_full[lane])
@@ -76,7 +85,7 @@ module counter_bank #(
 
             assign lane_valid[QUEUED+lane]          = (pending != 8'd0);
             assign lane_index[(QUEUED+lane)*12 +: 12] = fixed_index[lane*12 +: 12];
-            assign lane_amount[(QUEUED+lane)*8 +: 8]  = pending;
+            assign lane_amount[(QUEUED+lane)*16 +: 16] = {8'd0, pending};
             assign fixed_saturated[lane] = fixed_valid[lane] && pending == 8'hFF
                                            && !lane_pop[QUEUED+lane];
 
@@ -90,13 +99,51 @@ module counter_bank #(
                     pending <= pending + 8'd1;
             end
         end
+
+        // --------------------------------------------------------------------
+        // Port lanes
+        // --------------------------------------------------------------------
+        // A MAC sends its next event only after the last one was taken, so a
+        // lane holds one event. An event into a full lane is a lost count.
+        for (lane = 0; lane < PORTS; lane = lane + 1) begin : g_port
+            reg        held;
+            reg [2:0]  held_counter;
+            reg [15:0] held_amount;
+
+            wire [3:0] port_number = lane;
+
+            assign lane_valid[FIRST_PORT+lane]            = held;
+            assign lane_index[(FIRST_PORT+lane)*12 +: 12] = {5'd0, port_number[2:0], 1'b0, held_counter};
+            assign lane_amount[(FIRST_PORT+lane)*16 +: 16] = held_amount;
+            assign port_lost[lane] = port_valid[lane] && held && !lane_pop[FIRST_PORT+lane];
+
+            always @(posedge clk) begin
+                if (port_valid[lane] && (!held || lane_pop[FIRST_PORT+lane])) begin
+                    held_counter <= port_counter[lane*3 +: 3];
+                    held_amount  <= port_amount[lane*16 +: 16];
+                end
+            end
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    held             <= 1'b0;
+                    port_taken[lane] <= 1'b0;
+                end else begin
+                    if (port_valid[lane])
+                        held <= 1'b1;
+                    else if (lane_pop[FIRST_PORT+lane])
+                        held <= 1'b0;
+                    port_taken[lane] <= lane_pop[FIRST_PORT+lane];
+                end
+            end
+        end
     endgenerate
 
     always @(posedge clk or posedge rst) begin
         if (rst)
             event_overflow <= 1'b0;
         else
-            event_overflow <= |(event_valid & queue_full) || |fixed_saturated;
+            event_overflow <= |(event_valid & queue_full) || |fixed_saturated || |port_lost;
     end
 
     // ------------------------------------------------------------------------
@@ -125,8 +172,8 @@ module counter_bank #(
     // Round-robin pick
     // ------------------------------------------------------------------------
     // The lowest requesting lane above the last pick wins, else the lowest
-    // of all; x & -x isolates it on the carry chain instead of a 14-step
-    // priority loop.
+    // of all; x & -x isolates it on the carry chain instead of a priority
+    // loop over the 22 lanes.
     reg  [LANES-1:0] above;
     wire             pick_enable = !latch_req && !clear_active;
     wire [LANES-1:0] request     = lane_valid;
@@ -153,7 +200,7 @@ module counter_bank #(
     reg        read_valid;
     reg        read_is_latch;
     reg [9:0]  read_addr;
-    reg [7:0]  read_amount;
+    reg [15:0] read_amount;
     reg [47:0] read_data;
 
     reg        write_valid;
@@ -161,15 +208,15 @@ module counter_bank #(
     reg [47:0] write_data;
 
     reg  [11:0] pick_index;
-    reg  [7:0]  pick_amount;
+    reg  [15:0] pick_amount;
     integer     k;
 
     always @(*) begin
         pick_index  = 12'd0;
-        pick_amount = 8'd0;
+        pick_amount = 16'd0;
         for (k = 0; k < LANES; k = k + 1) begin
             pick_index  = pick_index  | (lane_index[k*12 +: 12] & {12{winner[k]}});
-            pick_amount = pick_amount | (lane_amount[k*8 +: 8] & {8{winner[k]}});
+            pick_amount = pick_amount | (lane_amount[k*16 +: 16] & {16{winner[k]}});
         end
     end
 
@@ -180,19 +227,19 @@ module counter_bank #(
     reg         next_valid;
     reg         next_latch;
     reg  [9:0]  next_addr;
-    reg  [7:0]  next_amount;
+    reg  [15:0] next_amount;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             next_valid  <= 1'b0;
             next_latch  <= 1'b0;
             next_addr   <= 10'd0;
-            next_amount <= 8'd0;
+            next_amount <= 16'd0;
         end else begin
             next_valid  <= latch_req | (pick_valid && pick_enable);
             next_latch  <= latch_req;
-            // Port counters live in the MACs, so 0x400.. takes the low words
-            next_addr   <= chosen[10] ? {6'd0, chosen[3:0]} : chosen[9:0];
+            // Port counters take words 0x000 to 0x07F, so 0x400.. moves to 0x0F0
+            next_addr   <= chosen[10] ? {6'h0F, chosen[3:0]} : chosen[9:0];
             next_amount <= pick_amount;
         end
     end
@@ -217,7 +264,7 @@ module counter_bank #(
             read_valid    <= 1'b0;
             read_is_latch <= 1'b0;
             read_addr     <= 10'd0;
-            read_amount   <= 8'd0;
+            read_amount   <= 16'd0;
             write_valid   <= 1'b0;
             write_addr    <= 10'd0;
             write_data    <= 48'd0;
@@ -234,7 +281,7 @@ module counter_bank #(
             forward_hit <= 1'b0;
             if (read_valid && !read_is_latch && read_addr == next_addr) begin
                 forward_hit  <= 1'b1;
-                forward_data <= current + {40'd0, read_amount};
+                forward_data <= current + {32'd0, read_amount};
             end else if (write_valid && write_addr == next_addr) begin
                 forward_hit  <= 1'b1;
                 forward_data <= write_data;
@@ -242,7 +289,7 @@ module counter_bank #(
 
             write_valid <= read_valid && !read_is_latch;
             write_addr  <= read_addr;
-            write_data  <= current + {40'd0, read_amount};
+            write_data  <= current + {32'd0, read_amount};
 
             // A latch taken during the sweep reads zero
             latch_valid <= read_valid && read_is_latch;

@@ -51,8 +51,10 @@ module register_bus (
     input  wire [5:0]    cnt_valid,
     input  wire [71:0]   cnt_index,
     input  wire [7:0]    tx_reset_drop,
-    output reg  [2:0]    port_cnt_sel,
-    input  wire [383:0]  port_cnt_value,
+    input  wire [7:0]    port_cnt_valid,
+    input  wire [23:0]   port_cnt_counter,
+    input  wire [127:0]  port_cnt_amount,
+    output wire [7:0]    port_cnt_taken,
     output wire          counters_clearing,
 
     // MDIO
@@ -102,8 +104,6 @@ module register_bus (
     reg  [47:0] mac_next [0:7];
     reg         latch_req;
     reg  [11:0] latch_index;
-    reg  [2:0]  port_latch_pending;
-    reg  [2:0]  port_latch_port;
     reg  [47:0] counter_latch;
 
     wire        latch_valid;
@@ -154,9 +154,6 @@ module register_bus (
             barrier_start   <= 1'b0;
             latch_req       <= 1'b0;
             latch_index     <= 12'd0;
-            port_latch_pending <= 3'd0;
-            port_latch_port <= 3'd0;
-            port_cnt_sel    <= 3'd0;
             counter_latch   <= 48'd0;
             access_mdc      <= 1'b0;
             access_mdio_out <= 1'b0;
@@ -185,11 +182,6 @@ module register_bus (
             // Counter latch
             if (latch_valid)
                 counter_latch <= latch_value;
-            // Select and value are registered on the way to and from the MACs
-            if (port_latch_pending != 3'd0)
-                port_latch_pending <= port_latch_pending - 3'd1;
-            if (port_latch_pending == 3'd1)
-                counter_latch <= port_cnt_value[port_latch_port*48 +: 48];
 
             if (wr_valid) begin
                 if (trie_space) begin
@@ -245,17 +237,10 @@ module register_bus (
                         core_mdio_out   <= wr_data[5];
                         core_mdio_oe    <= wr_data[6];
                     end
-                    `REG_COUNTER_SELECT:
-                        if (wr_data[11:8] == 4'd0 && wr_data[3]) begin
-                            counter_latch <= 48'd0;
-                        end else if (wr_data[11:8] == 4'd0) begin
-                            port_cnt_sel       <= wr_data[2:0];
-                            port_latch_port    <= wr_data[6:4];
-                            port_latch_pending <= 3'd4;
-                        end else begin
-                            latch_req   <= 1'b1;
-                            latch_index <= wr_data[11:0];
-                        end
+                    `REG_COUNTER_SELECT: begin
+                        latch_req   <= 1'b1;
+                        latch_index <= wr_data[11:0];
+                    end
                     default: ;
                 endcase
 
@@ -339,13 +324,17 @@ module register_bus (
         end
     endgenerate
 
-    counter_bank #(.QUEUED(6), .FIXED(8)) counters (
+    counter_bank #(.QUEUED(6), .FIXED(8), .PORTS(8)) counters (
         .clk            (clk),
         .rst            (rst),
         .event_valid    (cnt_valid),
         .event_index    (cnt_index),
         .fixed_valid    (tx_reset_drop),
         .fixed_index    (tx_reset_index),
+        .port_valid     (port_cnt_valid),
+        .port_counter   (port_cnt_counter),
+        .port_amount    (port_cnt_amount),
+        .port_taken     (port_cnt_taken),
         .event_overflow (event_overflow),
         .clearing       (counters_clearing),
         .latch_req      (latch_req),

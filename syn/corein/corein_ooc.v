@@ -4,9 +4,10 @@
 
 `include "relay_defs.vh"
 
-// Every unit port is registered here, so the combinational descriptor and sum
+// Every unit port is registered here, so the record, sum and header store
 // outputs of the parser are timed into a flop as they will be in the
-// admission, and rx_ready is timed into a flop as in the MAC FIFO.
+// admission and the store, and rx_ready is timed into a flop as in the MAC
+// FIFO.
 module corein_ooc #(
     parameter DIRECTION = 0
 ) (
@@ -44,10 +45,14 @@ module corein_ooc #(
     output reg          end_trunc,
 
     output reg          desc_valid,
-    output reg  [305:0] desc_data,
+    output reg  [60:0]  desc_data,
     output reg          sum_valid,
     output reg  [1:0]   sum_port,
-    output reg  [15:0]  l4_sum
+    output reg  [15:0]  l4_sum,
+
+    output reg          hs_wr_en,
+    output reg  [7:0]   hs_wr_addr,
+    output reg  [63:0]  hs_wr_data
 );
 
     // ------------------------------------------------------------------------
@@ -106,9 +111,12 @@ module corein_ooc #(
     wire [8:0]   end_start_w;
     wire [13:0]  end_len_w;
     wire         desc_valid_w, sum_valid_w;
-    wire [305:0] desc_data_w;
+    wire [60:0]  desc_data_w;
     wire [1:0]   sum_port_w;
     wire [15:0]  l4_sum_w;
+    wire         hs_wr_en_w;
+    wire [7:0]   hs_wr_addr_w;
+    wire [63:0]  hs_wr_data_w;
 
     ingress_arbiter #(.DIRECTION(DIRECTION)) arbiter (
         .clk(clk), .rst(rst),
@@ -138,6 +146,7 @@ module corein_ooc #(
         .sn_last(sn_last), .sn_index(sn_index), .sn_start(sn_start),
         .sn_data(sn_data), .sn_bytes(sn_bytes),
         .desc_valid(desc_valid_w), .desc_data(desc_data_w),
+        .hs_wr_en(hs_wr_en_w), .hs_wr_addr(hs_wr_addr_w), .hs_wr_data(hs_wr_data_w),
         .sum_valid(sum_valid_w), .sum_port(sum_port_w), .l4_sum(l4_sum_w)
     );
 
@@ -158,6 +167,9 @@ module corein_ooc #(
         sum_valid  <= sum_valid_w;
         sum_port   <= sum_port_w;
         l4_sum     <= l4_sum_w;
+        hs_wr_en   <= hs_wr_en_w;
+        hs_wr_addr <= hs_wr_addr_w;
+        hs_wr_data <= hs_wr_data_w;
     end
 
 endmodule

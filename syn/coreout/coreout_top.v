@@ -1,19 +1,17 @@
 // ============================================================================
-// coreout_top.v : admission and rebuild of one pipeline, OOC wrapper
+// coreout_top.v : admission, header store and rebuild of one pipeline
 // ============================================================================
 
 `include "relay_defs.vh"
 
 module coreout_top #(
-    parameter DIRECTION = 0,
-    parameter REQ_W     = DIRECTION ? `DNREQ_W : `UPREQ_W,
-    parameter RES_W     = DIRECTION ? `DNRES_W : `UPRES_W
+    parameter DIRECTION = 0
 ) (
     input  wire                 clk,
     input  wire                 rst,
 
     input  wire                 desc_valid,
-    input  wire [`PDESC_W-1:0]  desc_data,
+    input  wire [`PREC_W-1:0]   desc_data,
     input  wire                 end_valid,
     input  wire [1:0]           end_port,
     input  wire [8:0]           end_start,
@@ -24,12 +22,19 @@ module coreout_top #(
     input  wire [1:0]           sum_port,
     input  wire [15:0]          l4_sum,
 
+    input  wire                 hs_wr_en,
+    input  wire [7:0]           hs_wr_addr,
+    input  wire [63:0]          hs_wr_data,
+
     output wire                 req_valid,
     input  wire                 req_ready,
-    output wire [REQ_W-1:0]     req_data,
+    output wire [71:0]          req_data,
+    input  wire [9:0]           req_free,
+    input  wire                 req_active,
     input  wire                 res_valid,
     output wire                 res_ready,
-    input  wire [RES_W-1:0]     res_data,
+    input  wire [71:0]          res_data,
+    input  wire                 res_active,
     input  wire                 lookup_epoch_bump,
     input  wire [3:0]           port_service,
 
@@ -61,9 +66,30 @@ module coreout_top #(
     output wire [23:0]          rebuild_cnt_index
 );
 
-    wire [3:0]          job_valid, job_ready;
-    wire [4*`JOB_W-1:0] job_data;
-    wire [4*16-1:0]     job_sum;
+    // ------------------------------------------------------------------------
+    // Header store
+    // ------------------------------------------------------------------------
+    wire        hs_rd_en;
+    wire [7:0]  hs_rd_addr;
+    wire [63:0] hs_rd_data;
+
+    header_store headers (
+        .clk     (clk),
+        .wr_en   (hs_wr_en),
+        .wr_addr (hs_wr_addr),
+        .wr_data (hs_wr_data),
+        .rd_en   (hs_rd_en),
+        .rd_addr (hs_rd_addr),
+        .rd_data (hs_rd_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Admission to rebuild, job beats
+    // ------------------------------------------------------------------------
+    wire        job_valid;
+    wire [1:0]  job_egress;
+    wire [71:0] job_data;
+    wire [3:0]  job_done;
 
     admission #(.DIRECTION(DIRECTION)) admission (
         .clk               (clk),
@@ -79,18 +105,24 @@ module coreout_top #(
         .sum_valid         (sum_valid),
         .sum_port          (sum_port),
         .l4_sum            (l4_sum),
+        .hs_rd_en          (hs_rd_en),
+        .hs_rd_addr        (hs_rd_addr),
+        .hs_rd_data        (hs_rd_data),
         .req_valid         (req_valid),
         .req_ready         (req_ready),
         .req_data          (req_data),
+        .req_free          (req_free),
+        .req_active        (req_active),
         .res_valid         (res_valid),
         .res_ready         (res_ready),
         .res_data          (res_data),
+        .res_active        (res_active),
         .lookup_epoch_bump (lookup_epoch_bump),
         .port_service      (port_service),
         .job_valid         (job_valid),
-        .job_ready         (job_ready),
+        .job_egress        (job_egress),
         .job_data          (job_data),
-        .job_sum           (job_sum),
+        .job_done          (job_done),
         .rel_a_valid       (rel_a_valid),
         .rel_a_port        (rel_a_port),
         .rel_a_start       (rel_a_start),
@@ -102,9 +134,9 @@ module coreout_top #(
         .clk          (clk),
         .rst          (rst),
         .job_valid    (job_valid),
-        .job_ready    (job_ready),
+        .job_egress   (job_egress),
         .job_data     (job_data),
-        .job_sum      (job_sum),
+        .job_done     (job_done),
         .pb_rd_en     (pb_rd_en),
         .pb_rd_addr   (pb_rd_addr),
         .pb_rd_data   (pb_rd_data),

@@ -41,11 +41,26 @@ FAULTS = [
      "UP && at7 && !frag[p] && proto_icmp[p] ? w[47:32]", "UP && at7 && !frag[p] && proto_icmp[p] ? w[63:48]"),
     ("buffer write address one word late", 0, "rtl/core/ingress_arbiter.v",
      "pb_wr_addr <= {sel, wr_at[8:0]};", "pb_wr_addr <= {sel, wr_at[8:0] + 9'd1};"),
+    ("header slot advanced after every frame", 1, "rtl/core/header_parser.v",
+     "wire       advance      = desc_valid && desc_data[`PREC_VERDICT] == `V_TRANSLATE;",
+     "wire       advance      = desc_valid;"),
+    ("header store slot bypass removed", 0, "rtl/core/header_parser.v",
+     "assign slot_now[g] = slot[g] + {{(`HS_SLOTS_LOG2-1){1'b0}}, advance && advance_port == g};",
+     "assign slot_now[g] = slot[g];"),
+    ("header words 8 to 15 also written", 1, "rtl/core/header_parser.v",
+     "hs_wr_en   <= sn_valid && sn_index[8:3] == 6'd0;",
+     "hs_wr_en   <= sn_valid && sn_index[8:4] == 5'd0;"),
+    ("flow hash without the high port byte", 0, "rtl/core/header_parser.v",
+     "flow_n  = flow_part[p] ^ port_n[15:8] ^ port_n[7:0];",
+     "flow_n  = flow_part[p] ^ port_n[7:0];"),
 ]
 
-# name, direction, case file, line, bit of the 368-bit expected word
+# name, direction, case file, line, bit of the 368-bit expected word; a line
+# of None takes the first frame that needs a lookup
 CASE_FAULTS = [
     ("expected verdict changed in the case", 0, "exp_p2.hex", 40, 275),
+    ("expected destination address changed in the case", 0, "exp_p1.hex", None, 200),
+    ("expected IPv4 source changed in the case", 1, "exp_p3.hex", None, 40),
 ]
 
 
@@ -102,6 +117,8 @@ def main():
         shutil.copytree(source, work)
         target = os.path.join(work, case_file)
         lines = open(target).read().splitlines()
+        if line is None:
+            line = next(n for n, text in enumerate(lines) if (int(text, 16) >> 338) & 3 == 2)
         value = int(lines[line], 16) ^ (1 << bit)
         lines[line] = "%092x" % value
         open(target, "w").write("\n".join(lines) + "\n")

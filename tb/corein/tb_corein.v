@@ -15,6 +15,7 @@ module tb_corein;
     localparam QUIET       = 3000;
     localparam STALL_MAX   = 40;
     localparam INIT_CYCLES = 2048;
+    localparam HS_QUEUE    = 64;
 
     // ------------------------------------------------------------------------
     // Clock, reset and case files
@@ -86,11 +87,14 @@ module tb_corein;
     reg  [1:0]   rel_a_port, rel_b_port;
     reg  [8:0]   rel_a_start, rel_b_start;
 
-    wire         desc_valid;
-    wire [305:0] desc_data;
-    wire         sum_valid;
-    wire [1:0]   sum_port;
-    wire [15:0]  l4_sum;
+    wire               desc_valid;
+    wire [`PREC_W-1:0] desc_data;
+    wire               sum_valid;
+    wire [1:0]         sum_port;
+    wire [15:0]        l4_sum;
+    wire               hs_wr_en;
+    wire [7:0]         hs_wr_addr;
+    wire [63:0]        hs_wr_data;
 
     ingress_arbiter #(.DIRECTION(DIRECTION)) arbiter (
         .clk(clk), .rst(rst),
@@ -120,6 +124,7 @@ module tb_corein;
         .sn_last(sn_last), .sn_index(sn_index), .sn_start(sn_start),
         .sn_data(sn_data), .sn_bytes(sn_bytes),
         .desc_valid(desc_valid), .desc_data(desc_data),
+        .hs_wr_en(hs_wr_en), .hs_wr_addr(hs_wr_addr), .hs_wr_data(hs_wr_data),
         .sum_valid(sum_valid), .sum_port(sum_port), .l4_sum(l4_sum)
     );
 
@@ -169,6 +174,22 @@ module tb_corein;
     integer desc_count;
     integer verdict_count [0:31];
     integer level_count [0:2];
+    integer hs_writes;
+    integer keys_rebuilt;
+
+    // Header store model. Every snoop word 0 to 7 is queued per port and
+    // must reach the store in order, in one slot per frame, and never in a
+    // slot still held by one of the last seven frames that needed a lookup.
+    reg  [63:0] hs_mem     [0:255];
+    integer     hq_frame   [0:4*HS_QUEUE-1];
+    integer     hq_index   [0:4*HS_QUEUE-1];
+    reg  [63:0] hq_data    [0:4*HS_QUEUE-1];
+    integer     hq_head    [0:3];
+    integer     hq_tail    [0:3];
+    integer     frame_slot [0:4*MAX_FRAMES-1];
+    integer     slot_now   [0:3];
+    integer     held_slot  [0:4*8-1];
+    integer     held_count [0:3];
 
     // ------------------------------------------------------------------------
     // Functions
@@ -246,42 +267,168 @@ module tb_corein;
     reg [8:0]   pend_start;
     reg [367:0] pend_want;
 
+    reg         rec_valid;
+    reg         rec_enable;
+    integer     rec_port;
+    integer     rec_frame;
+    reg [8:0]   rec_start;
+    reg [367:0] rec_want;
+
+    // Header words of a frame and the addresses realigned from them
+    integer     hs_base, hs_word, byte_index;
+    reg [63:0]  stored;
+    reg [63:0]  address_word [0:3];
+    reg [255:0] addresses;
+    reg [79:0]  flow_key;
+    reg [7:0]   flow_hash;
+    reg [8:0]   record_slot;
+
     task check_end;
         begin
-            if (end_port !== pend_port[1:0] || end_start !== pend_start ||
-                end_len !== pend_want[335:322] || end_error !== pend_want[336] ||
-                end_trunc !== pend_want[337]) begin
+            if (end_port !== rec_port[1:0] || end_start !== rec_start ||
+                end_len !== rec_want[335:322] || end_error !== rec_want[336] ||
+                end_trunc !== rec_want[337]) begin
                 $sformat(text, "port %0d frame %0d end len %0d err %b trunc %b expected %0d %b %b",
-                         pend_port, pend_frame, end_len, end_error, end_trunc,
-                         pend_want[335:322], pend_want[336], pend_want[337]);
+                         rec_port, rec_frame, end_len, end_error, end_trunc,
+                         rec_want[335:322], rec_want[336], rec_want[337]);
                 fail(text);
             end
 
-            level = pend_want[339:338];
-            expect_verdict = pend_enable ? pend_want[277:273] : `DROP_NO_RULE;
+            level = rec_want[339:338];
+            expect_verdict = rec_enable ? rec_want[277:273] : `DROP_NO_RULE;
             desc_count = desc_count + 1;
-            verdict_count[desc_data[277:273]] = verdict_count[desc_data[277:273]] + 1;
+            verdict_count[desc_data[`PREC_VERDICT]] = verdict_count[desc_data[`PREC_VERDICT]] + 1;
             level_count[level] = level_count[level] + 1;
-            if (desc_data[`PDESC_VERDICT] !== expect_verdict[4:0] ||
-                desc_data[`PDESC_PORT] !== pend_port[1:0] ||
-                desc_data[`PDESC_START] !== pend_start) begin
+            if (desc_data[`PREC_VERDICT] !== expect_verdict[4:0] ||
+                desc_data[`PREC_PORT] !== rec_port[1:0] ||
+                desc_data[`PREC_START] !== rec_start) begin
                 $sformat(text, "port %0d frame %0d verdict %0d expected %0d (port %0d start %0d)",
-                         pend_port, pend_frame, desc_data[`PDESC_VERDICT], expect_verdict,
-                         desc_data[`PDESC_PORT], desc_data[`PDESC_START]);
+                         rec_port, rec_frame, desc_data[`PREC_VERDICT], expect_verdict,
+                         desc_data[`PREC_PORT], desc_data[`PREC_START]);
                 fail(text);
             end
             if (level >= 1 &&
-                (desc_data[305:289] !== pend_want[305:289] || l4_sum !== pend_want[321:306] ||
-                 sum_port !== pend_port[1:0])) begin
+                ({desc_data[`PREC_FIRST_FRAG], desc_data[`PREC_FRAG], desc_data[`PREC_L4_OFFSET],
+                  desc_data[`PREC_PROTO]} !== rec_want[305:289] ||
+                 l4_sum !== rec_want[321:306] || sum_port !== rec_port[1:0])) begin
                 $sformat(text, "port %0d frame %0d fields %h sum %h expected %h %h",
-                         pend_port, pend_frame, desc_data[305:289], l4_sum,
-                         pend_want[305:289], pend_want[321:306]);
+                         rec_port, rec_frame, desc_data[32:16], l4_sum,
+                         rec_want[305:289], rec_want[321:306]);
                 fail(text);
             end
-            if (level == 2 && desc_data[`PDESC_KEY] !== pend_want[272:0]) begin
-                $sformat(text, "port %0d frame %0d key %h expected %h",
-                         pend_port, pend_frame, desc_data[`PDESC_KEY], pend_want[272:0]);
+
+            // Slot rule: the slot advances after each frame that needs a
+            // lookup. The first slot after a reset is taken as found.
+            record_slot = desc_data[`PREC_SLOT];
+            if (slot_now[rec_port] < 0)
+                slot_now[rec_port] = record_slot;
+            if (record_slot !== slot_now[rec_port] ||
+                record_slot !== frame_slot[rec_port*MAX_FRAMES + rec_frame]) begin
+                $sformat(text, "port %0d frame %0d slot %0d, expected %0d, header words written to %0d",
+                         rec_port, rec_frame, record_slot, slot_now[rec_port],
+                         frame_slot[rec_port*MAX_FRAMES + rec_frame]);
                 fail(text);
+            end
+            if (desc_data[`PREC_VERDICT] === `V_TRANSLATE) begin
+                held_slot[rec_port*8 + held_count[rec_port] % 8] = record_slot;
+                held_count[rec_port] = held_count[rec_port] + 1;
+                slot_now[rec_port] = (slot_now[rec_port] + 1) % 8;
+            end
+
+            // The store holds words 0 to 7 of the frame when its record appears
+            if (hq_head[rec_port] != hq_tail[rec_port] &&
+                hq_frame[rec_port*HS_QUEUE + hq_head[rec_port] % HS_QUEUE] == rec_frame) begin
+                $sformat(text, "port %0d frame %0d header word %0d not written by its record",
+                         rec_port, rec_frame, hq_index[rec_port*HS_QUEUE + hq_head[rec_port] % HS_QUEUE]);
+                fail(text);
+            end
+            hs_base = {rec_port[1:0], record_slot[2:0], 3'b000};
+            words = rec_want[352:340];
+            for (hs_word = 0; hs_word < 8 && hs_word < words; hs_word = hs_word + 1) begin
+                stream = rx_mem[rec_port*MAX_WORDS + frame_pos[rec_port*MAX_FRAMES + rec_frame] + hs_word];
+                if (hs_mem[hs_base + hs_word] !== stream[63:0]) begin
+                    $sformat(text, "port %0d frame %0d header store word %0d %h expected %h",
+                             rec_port, rec_frame, hs_word, hs_mem[hs_base + hs_word], stream[63:0]);
+                    fail(text);
+                end
+            end
+
+            // Addresses, lookup port and flow hash, against the former key
+            if (level == 2) begin
+                keys_rebuilt = keys_rebuilt + 1;
+                addresses = 256'd0;
+                if (DIRECTION == 0) begin
+                    for (k = 0; k < 4; k = k + 1)
+                        address_word[k] = {hs_mem[hs_base + k + 2][15:0], hs_mem[hs_base + k + 3][63:16]};
+                    addresses = {address_word[2], address_word[3], address_word[0], address_word[1]};
+                    flow_key  = {rec_want[127:64], rec_want[271:256]};
+                end else begin
+                    address_word[0] = {hs_mem[hs_base + 3][47:0], hs_mem[hs_base + 4][63:48]};
+                    addresses[63:0] = address_word[0];
+                    flow_key  = {rec_want[63:0], rec_want[79:64]};
+                end
+                flow_hash = 8'd0;
+                for (byte_index = 0; byte_index < 10; byte_index = byte_index + 1)
+                    flow_hash = flow_hash ^ flow_key[8*byte_index +: 8];
+                if (DIRECTION == 0 ? addresses !== rec_want[255:0] : addresses[63:0] !== rec_want[63:0]) begin
+                    $sformat(text, "port %0d frame %0d addresses from the header store %h expected %h",
+                             rec_port, rec_frame, addresses, DIRECTION == 0 ? rec_want[255:0] : rec_want[63:0]);
+                    fail(text);
+                end
+                if (expect_verdict == `V_TRANSLATE &&
+                    (desc_data[`PREC_LOOKUP_PORT] !== (DIRECTION == 0 ? rec_want[271:256] : rec_want[79:64]) ||
+                     desc_data[`PREC_PORT_CHECK] !== 1'b1 ||
+                     desc_data[`PREC_FLOW] !== flow_hash)) begin
+                    $sformat(text, "port %0d frame %0d lookup port %h check %b flow %h expected %h 1 %h",
+                             rec_port, rec_frame, desc_data[`PREC_LOOKUP_PORT],
+                             desc_data[`PREC_PORT_CHECK], desc_data[`PREC_FLOW],
+                             DIRECTION == 0 ? rec_want[271:256] : rec_want[79:64], flow_hash);
+                    fail(text);
+                end
+            end
+        end
+    endtask
+
+    // Header store writes, matched to the queued snoop words of their port
+    integer     write_port, write_slot, entry;
+
+    task check_header_write;
+        begin
+            if (hs_wr_en === 1'b1) begin
+                hs_writes = hs_writes + 1;
+                hs_mem[hs_wr_addr] = hs_wr_data;
+                write_port = hs_wr_addr[7:6];
+                write_slot = hs_wr_addr[5:3];
+                if (hq_head[write_port] == hq_tail[write_port]) begin
+                    if (!rst) begin
+                        $sformat(text, "header store write %h with no header word of port %0d due",
+                                 hs_wr_addr, write_port);
+                        fail(text);
+                    end
+                end else begin
+                    entry = write_port*HS_QUEUE + hq_head[write_port] % HS_QUEUE;
+                    frame = hq_frame[entry];
+                    if (hs_wr_addr[2:0] !== hq_index[entry] || hs_wr_data !== hq_data[entry]) begin
+                        $sformat(text, "port %0d frame %0d header store write word %0d %h expected word %0d %h",
+                                 write_port, frame, hs_wr_addr[2:0], hs_wr_data, hq_index[entry],
+                                 hq_data[entry]);
+                        fail(text);
+                    end
+                    if (frame_slot[write_port*MAX_FRAMES + frame] < 0)
+                        frame_slot[write_port*MAX_FRAMES + frame] = write_slot;
+                    else if (frame_slot[write_port*MAX_FRAMES + frame] != write_slot) begin
+                        $sformat(text, "port %0d frame %0d header words split over slots %0d and %0d",
+                                 write_port, frame, frame_slot[write_port*MAX_FRAMES + frame], write_slot);
+                        fail(text);
+                    end
+                    for (k = 0; k < 7 && k < held_count[write_port]; k = k + 1)
+                        if (held_slot[write_port*8 + (held_count[write_port] - 1 - k) % 8] == write_slot) begin
+                            $sformat(text, "port %0d frame %0d header written over slot %0d, held by a frame waiting for its lookup",
+                                     write_port, frame, write_slot);
+                            fail(text);
+                        end
+                    hq_head[write_port] = hq_head[write_port] + 1;
+                end
             end
         end
     endtask
@@ -296,8 +443,12 @@ module tb_corein;
                 fail("sum_valid not one cycle after the last snoop word");
             if (end_valid !== pend_valid)
                 fail("end event not one cycle after the last snoop word");
-            if (pend_valid === 1'b1)
-                check_end;
+            rec_valid  = pend_valid;
+            rec_enable = pend_enable;
+            rec_port   = pend_port;
+            rec_frame  = pend_frame;
+            rec_start  = pend_start;
+            rec_want   = pend_want;
             pend_valid = sn_valid && sn_last;
 
             if (pb_wr_en !== sn_valid)
@@ -356,6 +507,18 @@ module tb_corein;
                     fail(text);
                 end
 
+                // Header word due in the store
+                if (exp_word[port] < 8) begin
+                    if (exp_word[port] == 0)
+                        frame_slot[port*MAX_FRAMES + frame] = -1;
+                    if (hq_tail[port] - hq_head[port] >= HS_QUEUE)
+                        fail("header store writes more than a queue behind the snoop");
+                    hq_frame[port*HS_QUEUE + hq_tail[port] % HS_QUEUE] = frame;
+                    hq_index[port*HS_QUEUE + hq_tail[port] % HS_QUEUE] = exp_word[port];
+                    hq_data [port*HS_QUEUE + hq_tail[port] % HS_QUEUE] = stream[63:0];
+                    hq_tail[port] = hq_tail[port] + 1;
+                end
+
                 if (sn_last === 1'b1) begin
                     if (sn_bytes !== want[324:322])
                         fail("snoop byte count");
@@ -377,6 +540,10 @@ module tb_corein;
                 end
                 m_wr[port] = m_wr[port] + 10'd1;
             end
+
+            check_header_write;
+            if (rec_valid === 1'b1)
+                check_end;
         end
     endtask
 
@@ -582,6 +749,10 @@ module tb_corein;
                 m_wr[port] = 10'd0;
                 m_head[port] = 0;
                 m_tail[port] = 0;
+                hq_head[port] = 0;
+                hq_tail[port] = 0;
+                slot_now[port] = -1;
+                held_count[port] = 0;
             end
             read_n = 0;
             rel_n = 0;
@@ -727,7 +898,13 @@ module tb_corein;
             m_tail[port] = 0;
             stall[port] = 0;
             full_cycles[port] = 0;
+            hq_head[port] = 0;
+            hq_tail[port] = 0;
+            slot_now[port] = -1;
+            held_count[port] = 0;
         end
+        hs_writes = 0;
+        keys_rebuilt = 0;
         for (v = 0; v < 32; v = v + 1)
             verdict_count[v] = 0;
         for (v = 0; v < 3; v = v + 1)
@@ -797,11 +974,14 @@ module tb_corein;
             fail("frame queue never full");
         if (resets_done != 1)
             fail("mid-traffic reset not applied");
+        if (keys_rebuilt < 100)
+            fail("too few keys rebuilt from the header store");
 
         $display("direction %0d: %0d frames, %0d descriptors, %0d words checked, %0d cycles",
                  DIRECTION, total_frames, desc_count, checked_words, cycle);
         $display("levels verdict/l4/key %0d/%0d/%0d, frames cut by reset %0d",
                  level_count[0], level_count[1], level_count[2], abandoned);
+        $display("header store writes %0d, keys rebuilt from the store %0d", hs_writes, keys_rebuilt);
         $display("full-ring cycles %0d %0d %0d %0d, full-queue cycles %0d",
                  full_cycles[0], full_cycles[1], full_cycles[2], full_cycles[3],
                  queue_full_cycles);

@@ -40,7 +40,7 @@ def parse_log(path):
                 current["results"][int(words[1])] = int(words[2])
             elif tag in ("ERROR", "TIMEOUT"):
                 problems.append(line.strip())
-            elif tag in ("BATCHEND", "DONE"):
+            elif tag in ("BATCHEND", "DONE", "RESET"):
                 pass
             else:
                 problems.append("unparsed log line: " + line.strip())

@@ -25,11 +25,17 @@ def field(value, low, width):
     return (value & ((1 << width) - 1)) << low
 
 
+def flow_hash(flow_key):
+    """XOR of the ten bytes of the flow key."""
+    hashed = 0
+    for i in range(10):
+        hashed ^= (flow_key >> (8 * i)) & 0xFF
+    return hashed
+
+
 def flow_egress(flow_key, service):
     """Egress port for a port out of service, as the admission hash picks it."""
-    hashed = 0
-    for i in range(80):
-        hashed ^= ((flow_key >> i) & 1) << (i % 8)
+    hashed = flow_hash(flow_key)
     ports = [q for q in range(4) if service >> q & 1]
     if not ports:
         return None
@@ -39,7 +45,8 @@ def flow_egress(flow_key, service):
 
 class Batch:
     def __init__(self, name, direction, rng, service=0xF, stall_mask=0, stall_until=0,
-                 ready=85, mtu=1500, bump_at=0, latency=(20, 60)):
+                 ready=85, mtu=1500, bump_at=0, latency=(20, 60), req_capacity=512,
+                 read_stop=0, reset_mode=0, wide=0.0):
         self.name = name
         self.direction = direction
         self.rng = rng
@@ -50,6 +57,10 @@ class Batch:
         self.mtu = mtu
         self.bump_at = bump_at
         self.latency = latency
+        self.req_capacity = req_capacity
+        self.read_stop = read_stop
+        self.reset_mode = reset_mode
+        self.wide = wide
         self.frames = []
         self.ring_next = [rng.randrange(0, RING_WORDS, 4) for _ in range(4)]
         self.ring_used = [0] * 4
@@ -60,7 +71,7 @@ class Batch:
     # -------------------------------------------------------------------------
     def add(self, port, proto=None, size=None, verdict=V_TRANSLATE, result=V_TRANSLATE,
             error=0, trunc=0, gap=None, hold=0, zero_udp=False, icmp_type=None,
-            frag=0, df=None, expect=None, rule=None):
+            frag=0, df=None, expect=None, rule=None, split=0):
         rng = self.rng
         direction = self.direction
         if proto is None:
@@ -98,6 +109,8 @@ class Batch:
             frame = fr.pad(fr.ethernet(OWN_MAC[port], mac_src, 0x86DD) + ip)
             src4 = bytes([192, 0, 2, rng.getrandbits(8)])
             dst4 = dst6[12:]
+            if self.wide and rng.random() < self.wide:
+                src4, dst4 = rng.randbytes(4), rng.randbytes(4)
             key = field(int.from_bytes(src6, "big"), 0, 128) | \
                 field(int.from_bytes(dst6, "big"), 128, 128) | field(sport, 256, 16) | (1 << 272)
             flow_key = (int.from_bytes(src6[:8], "big") << 16) | sport
@@ -119,6 +132,8 @@ class Batch:
             src6 = bytes.fromhex("0064ff9b0000000000000000") + src4
             dst6 = bytes.fromhex("20010db800ab") + bytes([0xCD, port]) + \
                 bytes([0, 0]) + dst4 + bytes([0, dport >> 8])
+            if self.wide and rng.random() < self.wide:
+                src6, dst6 = rng.randbytes(16), rng.randbytes(16)
             key = field(int.from_bytes(dst4, "big"), 0, 32) | \
                 field(int.from_bytes(src4, "big"), 32, 32) | field(dport, 64, 16) | (1 << 80)
             flow_key = (int.from_bytes(src4, "big") << 48) | \
@@ -138,15 +153,24 @@ class Batch:
         self.ring_next[port] = (start + cells * 4) % RING_WORDS
         self.ring_used[port] += cells * 4
 
+        # descriptor record without its header store slot, which the
+        # testbench assigns as the parser does
         l4_offset = 34 if direction else 54
-        desc = field(key, 0, 273) | field(verdict, 273, 5) | field(port, 278, 2) | \
-            field(start, 280, 9) | field(proto, 289, 8) | field(l4_offset, 297, 7) | \
-            field(frag, 304, 1) | field(1 if frag else 0, 305, 1)
+        record = field(verdict, 0, 5) | field(port, 5, 2) | field(start, 7, 9) | \
+            field(proto, 16, 8) | field(l4_offset, 24, 7) | field(frag, 31, 1) | \
+            field(1 if frag else 0, 32, 1) | field(sport if direction == UP else dport, 36, 16) | \
+            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8)
 
         # expected outcome
         if expect is None:
             expect = self.decide(port, verdict, result, error, trunc, flow_key, proto, frag,
                                  icmp_type, frame, df)
+        if expect[0] == "tx":
+            egress = expect[1]
+        elif expect[2] == "rebuild":
+            egress = self.egress(port, flow_key)
+        else:
+            egress = -1
         output = None
         if expect[0] == "tx":
             q = expect[1]
@@ -161,8 +185,9 @@ class Batch:
         if gap is None:
             gap = rng.choice([0, 0, 2, 10, 40, 200])
         self.frames.append(dict(
-            id=len(self.frames), port=port, start=start, len=len(frame), desc=desc,
-            l4_sum=l4_sum, res=res, error=error, trunc=trunc, gap=gap, hold=hold,
+            id=len(self.frames), port=port, start=start, len=len(frame), record=record,
+            key=key, l4_sum=l4_sum, res=res, error=error, trunc=trunc, gap=gap, hold=hold,
+            split=split, egress=egress,
             frame=frame.hex(), expect=expect, rule=rule,
             output=output.hex() if output else None, proto=proto))
         return self.frames[-1]
@@ -177,7 +202,7 @@ class Batch:
             return ("drop", verdict, "admission")
         if result != V_TRANSLATE:
             return ("drop", result, "admission")
-        q = port if self.service >> port & 1 else flow_egress(flow_key, self.service)
+        q = self.egress(port, flow_key)
         if q is None:
             return ("drop", DROP["no_egress"], "admission")
         echo = (8, 0) if self.direction == DOWN else (128, 129)
@@ -189,18 +214,22 @@ class Batch:
                 return ("drop", DROP["too_big"] if df else DROP["not_built"], "rebuild")
         return ("tx", q)
 
+    def egress(self, port, flow_key):
+        return port if self.service >> port & 1 else flow_egress(flow_key, self.service)
+
     # -------------------------------------------------------------------------
     # Vector file records
     # -------------------------------------------------------------------------
     def write(self, out):
         order = sorted(self.frames, key=lambda f: (f["port"], f["id"]))
-        out.write("B %d %d %d %d %d %d %d %d %d\n" % (
+        out.write("B %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
             self.service, self.stall_mask, self.stall_until, self.ready, self.mtu,
-            self.bump_at, self.latency[0], self.latency[1], len(order)))
+            self.bump_at, self.latency[0], self.latency[1], self.req_capacity, self.read_stop,
+            self.reset_mode, len(order)))
         for f in order:
-            out.write("F %d %d %x %d %x %x %x %d %d %d %d\n" % (
-                f["id"], f["port"], f["start"], f["len"], f["desc"], f["l4_sum"], f["res"],
-                f["error"], f["trunc"], f["gap"], f["hold"]))
+            out.write("F %d %d %x %d %x %x %x %x %d %d %d %d %d %d\n" % (
+                f["id"], f["port"], f["start"], f["len"], f["record"], f["key"], f["l4_sum"],
+                f["res"], f["error"], f["trunc"], f["gap"], f["hold"], f["split"], f["egress"]))
             data = bytes.fromhex(f["frame"])
             data += b"\x00" * (-len(data) % 8)
             for i in range(0, len(data), 8):
@@ -233,7 +262,7 @@ def scenarios(direction, seed):
 
     # mixed traffic on every port, random verdicts, stalls and errors
     for n in range(3):
-        b = Batch("mix%d" % n, direction, rng)
+        b = Batch("mix%d" % n, direction, rng, wide=0.5)
         for _ in range(32):
             port = rng.randrange(4)
             roll = rng.random()
@@ -253,7 +282,7 @@ def scenarios(direction, seed):
         batches.append(b)
 
     # every size class, every protocol, zero UDP checksums, odd lengths
-    b = Batch("sizes", direction, rng, ready=100)
+    b = Batch("sizes", direction, rng, ready=100, wide=0.5)
     sizes = [60, 61, 62, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79,
              80, 81, 127, 255, 511]
     for i, size in enumerate(sizes):
@@ -306,13 +335,43 @@ def scenarios(direction, seed):
         b.add(i % 4, size=150, gap=3000 if i < 4 else 10)
     batches.append(b)
 
-    # The first result of port 3 is taken in the bump cycle and parks, and
-    # the second arrives next cycle with the old epoch.
-    b = Batch("epochpark", direction, rng, bump_at=1500)
-    b.add(3, size=100, hold=1500, gap=0)
-    b.add(3, size=100, hold=1500, gap=10, expect=("drop", DROP["lookup_lost"], "admission"))
+    # The second result of port 3 is split by the bump: its header beat is
+    # taken before it and its address beats after it, so the frame is still
+    # waiting and is lost, and the next result of the port must not take
+    # those beats.
+    b = Batch("epochsplit", direction, rng, bump_at=1500)
+    b.add(3, size=100, gap=0)
+    b.add(3, size=100, hold=1470, gap=1250, split=1,
+          expect=("drop", DROP["lookup_lost"], "admission"))
+    b.add(3, size=100, gap=300)
     for i in range(3):
         b.add(i, size=120, gap=2000)
+    batches.append(b)
+
+    # Request FIFO reads held, so its free count falls below 64 beats after
+    # four requests; the next four frames are lost, later ones pass.
+    beats = 2 if direction else 4
+    b = Batch("reqfull", direction, rng, req_capacity=64 + 3 * beats, read_stop=3000)
+    for i in range(8):
+        b.add(1, size=64, gap=100,
+              expect=None if i < 4 else ("drop", DROP["lookup_lost"], "admission"))
+    for i in range(2):
+        b.add(1, size=64, gap=3000 if i == 0 else 50)
+    batches.append(b)
+
+    # Lookup domain reset: both FIFOs go inactive and are emptied while a
+    # request is half written and a result half read, the bump follows, and
+    # a record arrives while the FIFOs are inactive.
+    lost = ("drop", DROP["lookup_lost"], "admission")
+    b = Batch("lookupreset", direction, rng, reset_mode=1)
+    b.add(3, size=100, gap=0, hold=800, split=1, expect=lost)
+    for i in range(3):
+        b.add(i, size=64, gap=400, hold=100000, expect=lost)
+    b.add(0, size=64, gap=1000, expect=lost)
+    b.add(1, size=64, gap=1025, expect=lost)
+    b.add(0, size=64, gap=2500)
+    b.add(2, size=90, gap=3000)
+    b.add(3, size=128, gap=3000)
     batches.append(b)
 
     # descriptor queue overflow while lookups are held

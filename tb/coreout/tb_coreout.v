@@ -8,12 +8,14 @@
 module tb_coreout;
 
     parameter DIRECTION = 0;
-    localparam REQ_W = DIRECTION ? `DNREQ_W : `UPREQ_W;
-    localparam RES_W = DIRECTION ? `DNRES_W : `UPRES_W;
-    localparam KEY_W = DIRECTION ? 81 : 273;
-    localparam RES_EPOCH_LOW = DIRECTION ? 277 : 85;
+    localparam KEY_W       = DIRECTION ? 81 : 273;
+    localparam RES_W       = DIRECTION ? `DNRES_W : `UPRES_W;
+    localparam REQ_BEATS   = DIRECTION ? `DN_REQ_BEATS : `UP_REQ_BEATS;
+    localparam WORDS       = DIRECTION ? 4 : 1;
     localparam MAX_FRAMES  = 64;
     localparam MAX_PENDING = 256;
+    localparam FIFO_SLOTS  = 1024;
+    localparam FIFO_DELAY  = 3;
     localparam TIMEOUT     = 200000;
 
     reg clk = 1'b0;
@@ -24,7 +26,7 @@ module tb_coreout;
     // Device under test
     // ------------------------------------------------------------------------
     reg                 desc_valid = 1'b0;
-    reg [`PDESC_W-1:0]  desc_data  = 0;
+    reg [`PREC_W-1:0]   desc_data  = 0;
     reg                 end_valid  = 1'b0;
     reg [1:0]           end_port   = 0;
     reg [8:0]           end_start  = 0;
@@ -34,12 +36,18 @@ module tb_coreout;
     reg                 sum_valid  = 1'b0;
     reg [1:0]           sum_port   = 0;
     reg [15:0]          l4_sum     = 0;
+    reg                 hs_wr_en   = 1'b0;
+    reg [7:0]           hs_wr_addr = 0;
+    reg [63:0]          hs_wr_data = 0;
     wire                req_valid;
     reg                 req_ready  = 1'b0;
-    wire [REQ_W-1:0]    req_data;
+    wire [71:0]         req_data;
+    reg  [9:0]          req_free   = 0;
+    reg                 req_active = 1'b0;
     reg                 res_valid  = 1'b0;
     wire                res_ready;
-    reg  [RES_W-1:0]    res_data   = 0;
+    reg  [71:0]         res_data   = 0;
+    reg                 res_active = 1'b0;
     reg                 lookup_epoch_bump = 1'b0;
     reg  [3:0]          port_service = 4'hF;
     wire                pb_rd_en;
@@ -67,8 +75,11 @@ module tb_coreout;
         .end_valid (end_valid), .end_port (end_port), .end_start (end_start),
         .end_len (end_len), .end_error (end_error), .end_trunc (end_trunc),
         .sum_valid (sum_valid), .sum_port (sum_port), .l4_sum (l4_sum),
+        .hs_wr_en (hs_wr_en), .hs_wr_addr (hs_wr_addr), .hs_wr_data (hs_wr_data),
         .req_valid (req_valid), .req_ready (req_ready), .req_data (req_data),
+        .req_free (req_free), .req_active (req_active),
         .res_valid (res_valid), .res_ready (res_ready), .res_data (res_data),
+        .res_active (res_active),
         .lookup_epoch_bump (lookup_epoch_bump), .port_service (port_service),
         .pb_rd_en (pb_rd_en), .pb_rd_addr (pb_rd_addr), .pb_rd_data (pb_rd_data),
         .tx_valid (tx_valid), .tx_ready (tx_ready), .tx_data (tx_data),
@@ -98,20 +109,26 @@ module tb_coreout;
     reg [8*8-1:0] token;
 
     integer frame_count;
-    integer f_id    [0:MAX_FRAMES-1];
-    integer f_port  [0:MAX_FRAMES-1];
-    integer f_start [0:MAX_FRAMES-1];
-    integer f_len   [0:MAX_FRAMES-1];
-    integer f_error [0:MAX_FRAMES-1];
-    integer f_trunc [0:MAX_FRAMES-1];
-    integer f_gap   [0:MAX_FRAMES-1];
-    integer f_hold  [0:MAX_FRAMES-1];
-    reg [`PDESC_W-1:0] f_desc [0:MAX_FRAMES-1];
-    reg [15:0]         f_sum  [0:MAX_FRAMES-1];
-    reg [RES_W-1:0]    f_res  [0:MAX_FRAMES-1];
+    integer f_id     [0:MAX_FRAMES-1];
+    integer f_port   [0:MAX_FRAMES-1];
+    integer f_start  [0:MAX_FRAMES-1];
+    integer f_len    [0:MAX_FRAMES-1];
+    integer f_error  [0:MAX_FRAMES-1];
+    integer f_trunc  [0:MAX_FRAMES-1];
+    integer f_gap    [0:MAX_FRAMES-1];
+    integer f_hold   [0:MAX_FRAMES-1];
+    integer f_split  [0:MAX_FRAMES-1];
+    integer f_egress [0:MAX_FRAMES-1];
+    integer f_slot   [0:MAX_FRAMES-1];
+    integer f_asked  [0:MAX_FRAMES-1];
+    integer f_jobs   [0:MAX_FRAMES-1];
+    reg [`PREC_W-1:0]  f_rec [0:MAX_FRAMES-1];
+    reg [KEY_W-1:0]    f_key [0:MAX_FRAMES-1];
+    reg [15:0]         f_sum [0:MAX_FRAMES-1];
+    reg [RES_W-1:0]    f_res [0:MAX_FRAMES-1];
 
     integer b_service, b_stall_mask, b_stall_until, b_ready, b_mtu, b_bump_at;
-    integer b_lat_min, b_lat_max;
+    integer b_lat_min, b_lat_max, b_capacity, b_read_stop, b_reset_mode;
 
     // per-port sequencers
     integer seq_next  [0:3];
@@ -120,56 +137,283 @@ module tb_coreout;
     integer seq_wait  [0:3];
     integer seq_frame [0:3];
     integer seq_end   [0:3];
+    integer seq_word  [0:3];
+    integer seq_early [0:3];
+    integer slot_now  [0:3];
 
-    // lookup responder
+    localparam PH_GAP    = 0;
+    localparam PH_HEADER = 1;
+    localparam PH_RECORD = 2;
+    localparam PH_END    = 3;
+
+    // request FIFO model: beats with their write cycle
+    reg [71:0] rq_data  [0:FIFO_SLOTS-1];
+    integer    rq_cycle [0:FIFO_SLOTS-1];
+    integer    rq_head, rq_tail;
+    integer    rq_seen  [0:FIFO_DELAY-1];
+    reg [71:0] rq_beat  [0:REQ_BEATS-1];
+    integer    rq_count;
+
+    // lookup responder: results in request order
     integer pend_frame [0:MAX_PENDING-1];
     reg [7:0] pend_tag [0:MAX_PENDING-1];
     reg [3:0] pend_epoch [0:MAX_PENDING-1];
     integer pend_due [0:MAX_PENDING-1];
     integer pend_head, pend_tail;
+    integer res_beat, res_parked, bump_cycle;
+
+    // lookup reset
+    integer reset_at, reset_done;
+
+    // job link probe
+    integer job_beat, job_frame, job_egress_now;
+    reg [3:0] head_busy;
 
     // TX sinks
     reg [7:0] out_bytes [0:4*2048-1];
     integer out_count [0:3];
     integer out_first [0:3];
 
-    integer cycle, batch, batch_start, released, idle, activity, queued;
-    integer i, j, p, k, w, words, found;
+    integer cycle, batch, batch_start, released, idle, activity;
+    integer i, j, p, k, w, words, found, hs_taken;
     reg [63:0] word;
     reg [47:0] own_address, hop_address;
     reg [KEY_W-1:0] key;
+    reg [31:0] header;
+    reg [255:0] addresses;
+    reg [71:0] beat;
     reg desc_taken, end_taken, sum_taken;
     reg req_fire, res_fire;
-    reg [3:0] epoch, res_epoch;
+    reg [3:0] epoch;
     reg [3:0] tx_fire;
+    reg [1023:0] text;
+
+    // The run stops after 50 errors, and the cut log then fails the checker
+    integer errors = 0;
+
+    task error;
+        input [1023:0] message;
+        begin
+            errors = errors + 1;
+            $fwrite(log, "ERROR cycle %0d: %0s\n", cycle, message);
+            $display("FAIL cycle %0d: %0s", cycle, message);
+            if (errors == 50) begin
+                $fwrite(log, "ERROR stopped after 50 errors\n");
+                $fclose(log);
+                $display("FAIL: stopped after 50 errors");
+                $finish;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Beat contents
+    // ------------------------------------------------------------------------
+    // Address word n of a frame's lookup result, in the JOB order
+    function [63:0] address_word;
+        input integer frame;
+        input integer n;
+        reg [RES_W-1:0] result;
+        begin
+            result = f_res[frame];
+            if (DIRECTION)
+                address_word = result[13 + 64*n +: 64];
+            else
+                address_word = result[76:13];
+        end
+    endfunction
+
+    function [71:0] result_beat;
+        input integer frame;
+        input integer n;
+        input [7:0]   tag;
+        input [3:0]   epoch_of;
+        reg [RES_W-1:0] result;
+        begin
+            result_beat = 72'd0;
+            if (frame >= 0) begin
+                result = f_res[frame];
+                if (n == 0) begin
+                    result_beat[`RESB_VERDICT] = result[4:0];
+                    result_beat[`RESB_RULE]    = result[12:5];
+                end else
+                    result_beat[63:0] = address_word(frame, n - 1);
+            end
+            if (n == 0) begin
+                result_beat[`RESB_TAG]   = tag;
+                result_beat[`RESB_EPOCH] = epoch_of;
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Vector reading
     // ------------------------------------------------------------------------
     task read_batch;
         begin
-            status = $fscanf(vectors, "%d %d %d %d %d %d %d %d %d\n",
+            status = $fscanf(vectors, "%d %d %d %d %d %d %d %d %d %d %d %d\n",
                              b_service, b_stall_mask, b_stall_until, b_ready, b_mtu,
-                             b_bump_at, b_lat_min, b_lat_max, frame_count);
-            if (status != 9) begin
+                             b_bump_at, b_lat_min, b_lat_max, b_capacity, b_read_stop,
+                             b_reset_mode, frame_count);
+            if (status != 12 || frame_count > MAX_FRAMES || b_capacity > 512) begin
                 $display("FAIL: bad batch header");
                 $finish;
             end
             for (i = 0; i < frame_count; i = i + 1) begin
-                status = $fscanf(vectors, " F %d %d %h %d %h %h %h %d %d %d %d\n",
-                                 f_id[i], f_port[i], f_start[i], f_len[i], f_desc[i],
+                status = $fscanf(vectors, " F %d %d %h %d %h %h %h %h %d %d %d %d %d %d\n",
+                                 f_id[i], f_port[i], f_start[i], f_len[i], f_rec[i], f_key[i],
                                  f_sum[i], f_res[i], f_error[i], f_trunc[i], f_gap[i],
-                                 f_hold[i]);
-                if (status != 11) begin
+                                 f_hold[i], f_split[i], f_egress[i]);
+                if (status != 14) begin
                     $display("FAIL: bad frame record %0d", i);
                     $finish;
                 end
+                f_asked[i] = 0;
+                f_jobs[i] = 0;
+                f_slot[i] = -1;
                 words = (f_len[i] + 7) / 8;
                 for (w = 0; w < words; w = w + 1) begin
                     status = $fscanf(vectors, " W %h\n", word);
+                    if (status != 1) begin
+                        $display("FAIL: bad payload word of frame record %0d", i);
+                        $finish;
+                    end
                     payload[f_port[i] * 512 + (f_start[i] + w) % 512] = word;
                 end
             end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Request beats, as the lookup side joins them
+    // ------------------------------------------------------------------------
+    task take_request;
+        begin
+            if (DIRECTION) begin
+                header = {3'd0, rq_beat[0][28:0]};
+                if (rq_beat[0][71:29] != 0 || rq_beat[1][71:64] != 0)
+                    error("request beat with unused bits set");
+                key = {header[28:12], rq_beat[1][63:0]};
+            end else begin
+                header = {rq_beat[3][71:64], rq_beat[2][71:64], rq_beat[1][71:64], rq_beat[0][71:64]};
+                if (header[31:29] != 0)
+                    error("request header with unused bits set");
+                key = {header[28:12], rq_beat[2][63:0], rq_beat[3][63:0],
+                       rq_beat[0][63:0], rq_beat[1][63:0]};
+            end
+            found = -1;
+            for (i = 0; i < frame_count; i = i + 1)
+                if (f_key[i] == key)
+                    found = i;
+            if (found < 0) begin
+                $sformat(text, "request for an unknown key %h", key);
+                error(text);
+            end else begin
+                if (f_rec[found][`PREC_VERDICT] != `V_TRANSLATE) begin
+                    $sformat(text, "request for frame %0d, which needs no lookup", f_id[found]);
+                    error(text);
+                end
+                if (f_asked[found]) begin
+                    $sformat(text, "second request for frame %0d", f_id[found]);
+                    error(text);
+                end
+                f_asked[found] = 1;
+            end
+            pend_frame[pend_tail % MAX_PENDING] = found;
+            pend_tag[pend_tail % MAX_PENDING] = header[7:0];
+            pend_epoch[pend_tail % MAX_PENDING] = header[11:8];
+            k = cycle + b_lat_min + $unsigned($random(seed)) % (b_lat_max - b_lat_min);
+            if (found >= 0 && k < batch_start + f_hold[found])
+                k = batch_start + f_hold[found];
+            pend_due[pend_tail % MAX_PENDING] = k;
+            pend_tail = pend_tail + 1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Job beats between the admission and the rebuild
+    // ------------------------------------------------------------------------
+    task check_job;
+        begin
+            for (p = 0; p < 4; p = p + 1)
+                if (dut.job_done[p]) begin
+                    if (!head_busy[p]) begin
+                        $sformat(text, "job_done for the free head %0d", p);
+                        error(text);
+                    end
+                    head_busy[p] = 1'b0;
+                end
+
+            if (dut.job_valid === 1'b1) begin
+                beat = dut.job_data;
+                if (job_beat == 0) begin
+                    job_egress_now = dut.job_egress;
+                    if (head_busy[job_egress_now]) begin
+                        $sformat(text, "job sent to the busy head %0d", job_egress_now);
+                        error(text);
+                    end
+                    head_busy[job_egress_now] = 1'b1;
+                    job_frame = -1;
+                    for (i = 0; i < frame_count; i = i + 1)
+                        if (beat[`JOB_PORT] == f_port[i] && beat[`JOB_START] == f_start[i])
+                            job_frame = i;
+                    if (job_frame < 0) begin
+                        $sformat(text, "job for an unknown ring word %0d.%0d", beat[`JOB_PORT], beat[`JOB_START]);
+                        error(text);
+                    end else begin
+                        i = job_frame;
+                        f_jobs[i] = f_jobs[i] + 1;
+                        if (f_egress[i] < 0 || f_jobs[i] > 1) begin
+                            $sformat(text, "job for frame %0d, which the admission must drop or has sent", f_id[i]);
+                            error(text);
+                        end else if (job_egress_now != f_egress[i]) begin
+                            $sformat(text, "job for frame %0d to egress %0d, expected %0d",
+                                     f_id[i], job_egress_now, f_egress[i]);
+                            error(text);
+                        end
+                        if (beat[71:66] != 0 || beat[`JOB_LEN] != f_len[i] ||
+                            beat[`JOB_PROTO] != f_rec[i][`PREC_PROTO] ||
+                            beat[`JOB_L4_OFFSET] != f_rec[i][`PREC_L4_OFFSET] ||
+                            beat[`JOB_FRAG] != f_rec[i][`PREC_FRAG] ||
+                            beat[`JOB_FIRST_FRAG] != f_rec[i][`PREC_FIRST_FRAG] ||
+                            beat[`JOB_RULE] != f_res[i][12:5] ||
+                            beat[`JOBB_L4_SUM] != f_sum[i]) begin
+                            $sformat(text, "job header beat %h of frame %0d wrong", beat, f_id[i]);
+                            error(text);
+                        end
+                    end
+                    job_beat = 1;
+                end else begin
+                    if (dut.job_egress != job_egress_now)
+                        error("job beats of one job with two egress ports");
+                    if (job_frame >= 0 && beat != {8'd0, address_word(job_frame, job_beat - 1)}) begin
+                        $sformat(text, "job address beat %0d %h of frame %0d, expected %h", job_beat,
+                                 beat, f_id[job_frame], address_word(job_frame, job_beat - 1));
+                        error(text);
+                    end
+                    job_beat = job_beat == WORDS ? 0 : job_beat + 1;
+                end
+            end else if (job_beat != 0) begin
+                error("job beats not on consecutive cycles");
+                job_beat = 0;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lookup domain reset: both FIFOs inactive and emptied, bump after
+    // ------------------------------------------------------------------------
+    task lookup_reset;
+        begin
+            $fwrite(log, "RESET %0d\n", cycle);
+            reset_at   = cycle;
+            reset_done = 1;
+            rq_head    = rq_tail;
+            rq_count   = 0;
+            pend_head  = pend_tail;
+            res_beat   = 0;
+            res_parked = 0;
+            res_valid  = 1'b0;
         end
     endtask
 
@@ -202,7 +446,10 @@ module tb_coreout;
 
         cycle = 0;
         epoch = 4'd0;
-        queued = 0;
+        for (p = 0; p < 4; p = p + 1)
+            slot_now[p] = 0;
+        head_busy = 4'h0;
+        job_beat = 0;
         repeat (10) @(posedge clk);
         #1 rst = 1'b0;
         batch = 0;
@@ -215,6 +462,10 @@ module tb_coreout;
                 $display("simulation finished at cycle %0d", cycle);
                 $finish;
             end
+            if (token[7:0] != "B") begin
+                $display("FAIL: bad vector file");
+                $finish;
+            end
             read_batch;
             port_service = b_service[3:0];
             mtu = b_mtu[10:0];
@@ -224,7 +475,7 @@ module tb_coreout;
             for (p = 0; p < 4; p = p + 1) begin
                 seq_next[p] = -1;
                 seq_last[p] = -1;
-                seq_phase[p] = 0;
+                seq_phase[p] = PH_GAP;
                 out_count[p] = 0;
                 for (i = frame_count - 1; i >= 0; i = i - 1)
                     if (f_port[i] == p)
@@ -238,6 +489,16 @@ module tb_coreout;
             end
             pend_head = 0;
             pend_tail = 0;
+            rq_head = 0;
+            rq_tail = 0;
+            rq_count = 0;
+            for (k = 0; k < FIFO_DELAY; k = k + 1)
+                rq_seen[k] = 0;
+            res_beat = 0;
+            res_parked = 0;
+            bump_cycle = -1000;
+            reset_at = -1000;
+            reset_done = 0;
             released = 0;
             idle = 0;
 
@@ -253,18 +514,14 @@ module tb_coreout;
                 @(negedge clk);
                 req_fire = req_valid && req_ready;
                 res_fire = res_valid && res_ready;
-
-                // a result of an old epoch is discarded at once, even while
-                // its port holds a parked result
-                res_epoch = res_data[RES_EPOCH_LOW +: 4];
-                if (res_valid && res_epoch != epoch && !res_ready)
-                    $fwrite(log, "ERROR old-epoch result held at cycle %0d\n", cycle);
-                if (lookup_epoch_bump)
+                if (lookup_epoch_bump) begin
                     epoch = epoch + 4'd1;
+                    bump_cycle = cycle;
+                end
 
                 tx_fire  = tx_valid & tx_ready;
                 activity = req_fire || res_fire || (|tx_fire) || (|tx_valid) || desc_valid
-                           || end_valid || rel_a_valid || rel_b_valid;
+                           || end_valid || rel_a_valid || rel_b_valid || dut.job_valid;
 
                 if (rel_a_valid) begin
                     $fwrite(log, "RA %0d %0d %0d\n", rel_a_port, rel_a_start, cycle);
@@ -281,29 +538,46 @@ module tb_coreout;
                 if (b_cnt_valid[1])
                     $fwrite(log, "C %0d\n", b_cnt_index[23:12]);
 
-                // lookup requests
+                check_job;
+
+                // request beats into the FIFO model
                 if (req_fire) begin
-                    key = req_data[KEY_W-1:0];
-                    found = -1;
-                    for (i = 0; i < frame_count; i = i + 1)
-                        if (f_desc[i][KEY_W-1:0] == key)
-                            found = i;
-                    if (found < 0)
-                        $fwrite(log, "ERROR request for an unknown key\n");
-                    pend_frame[pend_tail % MAX_PENDING] = found;
-                    pend_tag[pend_tail % MAX_PENDING] = req_data[KEY_W +: 8];
-                    pend_epoch[pend_tail % MAX_PENDING] = req_data[KEY_W + 8 +: 4];
-                    k = cycle + b_lat_min + $unsigned($random(seed)) % (b_lat_max - b_lat_min);
-                    if (found >= 0 && k < batch_start + f_hold[found])
-                        k = batch_start + f_hold[found];
-                    pend_due[pend_tail % MAX_PENDING] = k;
-                    pend_tail = pend_tail + 1;
+                    rq_data[rq_tail % FIFO_SLOTS] = req_data;
+                    rq_cycle[rq_tail % FIFO_SLOTS] = cycle;
+                    rq_tail = rq_tail + 1;
                 end
+
+                // lookup side: joins request beats on 95% of cycles once the
+                // batch lets it read
+                if (rq_head != rq_tail && cycle >= rq_cycle[rq_head % FIFO_SLOTS] + FIFO_DELAY &&
+                    cycle >= batch_start + b_read_stop && ($unsigned($random(seed)) % 100) < 95) begin
+                    rq_beat[rq_count] = rq_data[rq_head % FIFO_SLOTS];
+                    rq_head = rq_head + 1;
+                    rq_count = rq_count + 1;
+                    if (rq_count == REQ_BEATS) begin
+                        take_request;
+                        rq_count = 0;
+                    end
+                end
+
+                // result beats taken
                 if (res_fire) begin
-                    if (pend_frame[pend_head % MAX_PENDING] >= 0)
-                        $fwrite(log, "L %0d %0d\n", f_id[pend_frame[pend_head % MAX_PENDING]], cycle);
-                    pend_head = pend_head + 1;
+                    res_beat = res_beat + 1;
+                    if (res_beat == WORDS + 1) begin
+                        if (pend_frame[pend_head % MAX_PENDING] >= 0)
+                            $fwrite(log, "L %0d %0d\n", f_id[pend_frame[pend_head % MAX_PENDING]], cycle);
+                        pend_head = pend_head + 1;
+                        res_beat = 0;
+                    end else if (res_beat == 1 && pend_frame[pend_head % MAX_PENDING] >= 0 &&
+                                 f_split[pend_frame[pend_head % MAX_PENDING]])
+                        res_parked = 1;
                 end
+
+                // lookup reset once a request is half written and a result
+                // half read
+                if (b_reset_mode && !reset_done && res_parked && req_fire &&
+                    rq_tail % REQ_BEATS != 0)
+                    lookup_reset;
 
                 // TX sinks
                 for (p = 0; p < 4; p = p + 1)
@@ -314,8 +588,10 @@ module tb_coreout;
                         for (j = 0; j < k; j = j + 1)
                             out_bytes[p * 2048 + out_count[p] + j] = tx_data[p*64 + 63 - 8*j -: 8];
                         out_count[p] = out_count[p] + k;
-                        if (tx_error[p])
-                            $fwrite(log, "ERROR tx_error on port %0d\n", p);
+                        if (tx_error[p]) begin
+                            $sformat(text, "tx_error on port %0d", p);
+                            error(text);
+                        end
                         if (tx_last[p]) begin
                             $fwrite(log, "T %0d %0d %0d ", p, out_first[p], cycle);
                             for (j = 0; j < out_count[p]; j = j + 1)
@@ -329,40 +605,63 @@ module tb_coreout;
                 cycle = cycle + 1;
                 #1;
 
-                // ingress side: one descriptor, one end and one sum per cycle
+                // ingress side: the parser's header writes, one record with
+                // its sum and one end event per cycle
                 desc_valid = 1'b0;
                 end_valid  = 1'b0;
                 sum_valid  = 1'b0;
+                hs_wr_en   = 1'b0;
                 desc_taken = 1'b0;
                 end_taken  = 1'b0;
                 sum_taken  = 1'b0;
+                hs_taken   = 0;
                 for (j = 0; j < 4; j = j + 1) begin
                     p = (j + cycle) % 4;
                     i = seq_frame[p];
                     if (i >= 0) begin
-                        if (seq_phase[p] == 0) begin
+                        if (seq_phase[p] == PH_GAP) begin
                             if (seq_wait[p] > 0)
                                 seq_wait[p] = seq_wait[p] - 1;
-                            else
-                                seq_phase[p] = 1;
+                            else begin
+                                seq_phase[p] = PH_HEADER;
+                                seq_word[p]  = 0;
+                                seq_early[p] = ($unsigned($random(seed)) % 4) == 0;
+                                f_slot[i]    = slot_now[p];
+                            end
                         end
-                        if (seq_phase[p] == 1 && !desc_taken) begin
+
+                        // words 0 to 7 into the port's current slot
+                        if (seq_phase[p] == PH_HEADER && !hs_taken) begin
+                            hs_taken   = 1;
+                            hs_wr_en   = 1'b1;
+                            hs_wr_addr = {p[1:0], f_slot[i][2:0], seq_word[p][2:0]};
+                            hs_wr_data = payload[p * 512 + (f_start[i] + seq_word[p]) % 512];
+                            seq_word[p] = seq_word[p] + 1;
+                            if (seq_word[p] == 8 || seq_word[p] == (f_len[i] + 7) / 8)
+                                seq_phase[p] = PH_RECORD;
+                        end
+
+                        // The record may come in the cycle of the last header
+                        // write, early or with the end event. A frame takes
+                        // (length + FCS + preamble + gap) * 0.8 cycles at 1 Gb/s.
+                        if (seq_phase[p] == PH_RECORD && !desc_taken && !sum_taken &&
+                            (seq_early[p] || (!end_taken &&
+                             cycle >= seq_end[p] + ((f_len[i] + 24) * 8 + 9) / 10))) begin
                             desc_taken = 1'b1;
                             desc_valid = 1'b1;
-                            desc_data  = f_desc[i];
-                            words = (f_len[i] + 7) / 8;
-                            seq_wait[p] = (words > 7 ? words - 7 : 0) + $unsigned($random(seed)) % 3;
-                            seq_phase[p] = 2;
+                            desc_data  = f_rec[i];
+                            desc_data[`PREC_SLOT] = f_slot[i][2:0];
+                            sum_taken  = 1'b1;
+                            sum_valid  = 1'b1;
+                            sum_port   = p;
+                            l4_sum     = f_sum[i];
+                            if (f_rec[i][`PREC_VERDICT] == `V_TRANSLATE)
+                                slot_now[p] = (slot_now[p] + 1) % 8;
+                            seq_phase[p] = PH_END;
                         end
-                        if (seq_phase[p] == 2) begin
-                            if (seq_wait[p] > 0)
-                                seq_wait[p] = seq_wait[p] - 1;
-                            else
-                                seq_phase[p] = 3;
-                        end
-                        // a frame takes (length + FCS + preamble + gap) * 0.8 cycles at 1 Gb/s
-                        if (seq_phase[p] == 3 && !end_taken
-                            && cycle >= seq_end[p] + ((f_len[i] + 24) * 8 + 9) / 10) begin
+                        if (seq_phase[p] == PH_END && !end_taken && (!seq_early[p] || !desc_valid ||
+                            desc_data[`PREC_PORT] != p) &&
+                            cycle >= seq_end[p] + ((f_len[i] + 24) * 8 + 9) / 10) begin
                             end_taken  = 1'b1;
                             end_valid  = 1'b1;
                             end_port   = p;
@@ -372,13 +671,6 @@ module tb_coreout;
                             end_trunc  = f_trunc[i] != 0;
                             $fwrite(log, "E %0d %0d\n", f_id[i], cycle);
                             seq_end[p] = cycle;
-                            seq_phase[p] = 4;
-                        end
-                        if (seq_phase[p] == 4 && !sum_taken) begin
-                            sum_taken = 1'b1;
-                            sum_valid = 1'b1;
-                            sum_port  = p;
-                            l4_sum    = f_sum[i];
                             if (i == seq_last[p])
                                 seq_frame[p] = -1;
                             else begin
@@ -388,32 +680,39 @@ module tb_coreout;
                                 seq_frame[p] = k;
                                 seq_wait[p] = f_gap[k];
                             end
-                            seq_phase[p] = 0;
+                            seq_phase[p] = PH_GAP;
                         end
                     end
                 end
 
-                // lookup responder behind a four-entry request FIFO that is
-                // drained on 95% of cycles
-                if (req_fire)
-                    queued = queued + 1;
-                if (queued > 0 && ($unsigned($random(seed)) % 100) < 95)
-                    queued = queued - 1;
-                req_ready = queued < 4;
-                lookup_epoch_bump = b_bump_at != 0 && cycle == batch_start + b_bump_at;
-                if (pend_head != pend_tail && pend_due[pend_head % MAX_PENDING] <= cycle) begin
-                    k = pend_frame[pend_head % MAX_PENDING];
-                    res_valid = 1'b1;
-                    res_data = k >= 0 ? f_res[k] : 0;
-                    if (DIRECTION) begin
-                        res_data[`DNRES_TAG]   = pend_tag[pend_head % MAX_PENDING];
-                        res_data[`DNRES_EPOCH] = pend_epoch[pend_head % MAX_PENDING];
-                    end else begin
-                        res_data[`UPRES_TAG]   = pend_tag[pend_head % MAX_PENDING];
-                        res_data[`UPRES_EPOCH] = pend_epoch[pend_head % MAX_PENDING];
-                    end
-                end else
+                // request FIFO model: ready while not full, free count from
+                // reads seen FIFO_DELAY cycles late, so it never overstates
+                req_active = !(reset_done && cycle >= reset_at + 1 && cycle < reset_at + 41);
+                for (k = FIFO_DELAY - 1; k > 0; k = k - 1)
+                    rq_seen[k] = rq_seen[k - 1];
+                rq_seen[0] = rq_head;
+                req_ready = req_active && rq_tail - rq_head < b_capacity;
+                req_free  = req_active ? b_capacity - (rq_tail - rq_seen[FIFO_DELAY - 1]) : 10'd0;
+                res_active = req_active;
+                lookup_epoch_bump = (b_bump_at != 0 && cycle == batch_start + b_bump_at) ||
+                                    (reset_done && cycle == reset_at + 4);
+
+                // result FIFO model: a beat stays offered until taken, and a
+                // split result waits after its header beat until the bump
+                if (res_parked && cycle > bump_cycle + 2 && bump_cycle >= batch_start)
+                    res_parked = 0;
+                if (!res_active)
                     res_valid = 1'b0;
+                else if (!res_valid || res_fire) begin
+                    res_valid = 1'b0;
+                    if (pend_head != pend_tail && pend_due[pend_head % MAX_PENDING] <= cycle &&
+                        !res_parked && ($unsigned($random(seed)) % 100) < 85) begin
+                        res_valid = 1'b1;
+                        res_data  = result_beat(pend_frame[pend_head % MAX_PENDING], res_beat,
+                                                pend_tag[pend_head % MAX_PENDING],
+                                                pend_epoch[pend_head % MAX_PENDING]);
+                    end
+                end
 
                 // egress readiness
                 for (p = 0; p < 4; p = p + 1)
@@ -422,6 +721,17 @@ module tb_coreout;
 
                 idle = activity || pend_head != pend_tail ? 0 : idle + 1;
             end
+
+            // every frame decided, every head free, every expected job sent
+            if (head_busy != 4'h0 || job_beat != 0)
+                error("a rebuild head still busy at the end of the batch");
+            for (i = 0; i < frame_count; i = i + 1)
+                if (f_egress[i] >= 0 && f_jobs[i] == 0) begin
+                    $sformat(text, "frame %0d never sent as a job", f_id[i]);
+                    error(text);
+                end
+            if (b_reset_mode && !reset_done)
+                error("lookup reset not applied");
             $fwrite(log, "BATCHEND %0d %0d\n", batch, cycle);
             batch = batch + 1;
         end

@@ -77,8 +77,10 @@ module tb_rgmii_mac;
     reg         tx_error = 1'b0;
     wire        tx_reset_drop;
 
-    reg  [2:0]  cnt_sel = 3'd0;
-    wire [47:0] cnt_value;
+    wire        cnt_valid;
+    wire [2:0]  cnt_counter;
+    wire [15:0] cnt_amount;
+    reg         cnt_taken = 1'b0;
 
     rgmii_mac dut (
         .rgmii_rxc     (rgmii_rxc),
@@ -108,8 +110,10 @@ module tb_rgmii_mac;
         .tx_bytes      (tx_bytes),
         .tx_error      (tx_error),
         .tx_reset_drop (tx_reset_drop),
-        .cnt_sel       (cnt_sel),
-        .cnt_value     (cnt_value)
+        .cnt_valid     (cnt_valid),
+        .cnt_counter   (cnt_counter),
+        .cnt_amount    (cnt_amount),
+        .cnt_taken     (cnt_taken)
     );
 
     integer errors = 0;
@@ -130,6 +134,48 @@ module tb_rgmii_mac;
                                                    : {1'b0, crc_byte[31:1]};
         end
     endfunction
+
+    // ========================================================================
+    // Counter bank model
+    // ========================================================================
+    // Each event is added to its 48-bit counter and taken back after 3 to 30
+    // cycles, as the lane of the counter bank does. The MAC may have one event
+    // outstanding and must leave 32 cycles from one event to the next.
+    reg  [47:0] counter [0:7];
+    reg         count_outstanding = 1'b0;
+    integer     count_taken_in = 0;
+    integer     count_since = 1000;
+    integer     count_events = 0;
+    integer     count_index;
+
+    initial
+        for (count_index = 0; count_index < 8; count_index = count_index + 1)
+            counter[count_index] = 48'd0;
+
+    always @(posedge core_clk) begin
+        cnt_taken <= 1'b0;
+        count_since = count_since + 1;
+        if (count_outstanding) begin
+            count_taken_in = count_taken_in - 1;
+            if (count_taken_in == 0) begin
+                cnt_taken <= 1'b1;
+                count_outstanding = 1'b0;
+            end
+        end
+        if (cnt_valid && !core_rst) begin
+            if (count_outstanding)
+                fail("counter event sent before the last one was taken");
+            if (count_since < 32)
+                fail("counter events less than 32 cycles apart");
+            if (cnt_amount == 16'd0)
+                fail("counter event with no amount");
+            counter[cnt_counter] = counter[cnt_counter] + {32'd0, cnt_amount};
+            count_events = count_events + 1;
+            count_since = 0;
+            count_outstanding = 1'b1;
+            count_taken_in = 3 + $urandom % 28;
+        end
+    end
 
     // ========================================================================
     // RX side: PHY frame generator
@@ -326,6 +372,16 @@ module tb_rgmii_mac;
         rx_ready <= !rx_stall && ($urandom % 4 != 0);
     end
 
+    // The RX FIFO write stage offers room three words ahead, so a word it
+    // writes must always find the FIFO ready while the FIFO is out of reset.
+    integer rx_put_refused = 0;
+
+    always @(posedge rx_clk)
+        if (dut.rx_put_valid && dut.u_rx_fifo.wr_active && !dut.u_rx_fifo.wr_ready) begin
+            rx_put_refused = rx_put_refused + 1;
+            fail("RX word written into a full FIFO");
+        end
+
     // ========================================================================
     // TX side: core producer
     // ========================================================================
@@ -333,11 +389,14 @@ module tb_rgmii_mac;
     integer     tx_exp_len  [0:SLOTS-1];
     reg         tx_exp_abort [0:SLOTS-1];
     reg         tx_exp_droppable [0:SLOTS-1];
+    integer     tx_put_words [0:SLOTS-1];
     integer     tx_head = 0;
     integer     tx_tail = 0;
 
     reg         tx_gen_on = 1'b0;
     integer     tx_stall_at = -1;
+    integer     tx_early_at = -1;
+    integer     tx_early_frames = 0;
     integer     tx_written = 0;
 
     task mark_tx_droppable;
@@ -356,6 +415,7 @@ module tb_rgmii_mac;
     integer     tx_words;
     integer     tx_hold;
     integer     tx_stall_word;
+    integer     tx_stall_cycles;
     integer     tx_pick;
     integer     tx_length;
     reg         tx_abort;
@@ -367,23 +427,32 @@ module tb_rgmii_mac;
 
         if (tx_valid && tx_ready) begin
             tx_word = tx_word + 1;
+            tx_put_words[tx_slot] = tx_word;
             if (tx_last)
                 tx_busy = 1'b0;
             tx_hold = ($urandom % 8 == 0) ? 1 + $urandom % 3 : 0;
             // Longer than a full TX FIFO takes to drain
             if (tx_word == tx_stall_word)
-                tx_hold = 4000;
+                tx_hold = tx_stall_cycles;
         end
 
-        // Next frame
-        if (!tx_busy && tx_gen_on) begin
+        // Next frame, an early hold only once the wire has sent all before it
+        if (!tx_busy && tx_gen_on && !(tx_early_at >= 0 && tx_head != tx_tail)) begin
             tx_pick = $urandom % 100;
             tx_abort = 1'b0;
             tx_stall_word = -1;
             if (tx_stall_at >= 0) begin
                 tx_length = 600 + $urandom % 900;
                 tx_stall_word = tx_stall_at;
+                tx_stall_cycles = 4000;
                 tx_stall_at = -1;
+            end else if (tx_early_at >= 0) begin
+                // Held before 16 words for longer than a frame takes to send
+                tx_length = 200 + $urandom % 1300;
+                tx_stall_word = tx_early_at;
+                tx_stall_cycles = 600;
+                tx_early_at = -1;
+                tx_early_frames = tx_early_frames + 1;
             end else if (tx_pick < 4) begin
                 tx_length = 60 + $urandom % 1475;
                 tx_abort = 1'b1;
@@ -396,6 +465,7 @@ module tb_rgmii_mac;
             for (n_tx = 0; n_tx < tx_length + 8; n_tx = n_tx + 1)
                 tx_exp_data[tx_slot * SLOT_SIZE + n_tx] = (n_tx < tx_length) ? $urandom : 8'h00;
             tx_exp_len[tx_slot]       = tx_length;
+            tx_put_words[tx_slot]     = 0;
             tx_exp_abort[tx_slot]     = tx_abort;
             tx_exp_droppable[tx_slot] = 1'b0;
             tx_tail    = tx_tail + 1;
@@ -533,6 +603,28 @@ module tb_rgmii_mac;
         end
     endtask
 
+    // A frame may start only when it is whole or 16 words of it are in the TX
+    // FIFO. The words written so far only grow, so a start seen on the wire
+    // with fewer written is a start before the rule allowed it. Frames that a
+    // TX reset may have removed are left out, because the frame at the head
+    // is then not known.
+    task tx_check_start;
+        integer slot;
+        integer words;
+        begin
+            slot = tx_head % SLOTS;
+            if (tx_head == tx_tail) begin
+                fail("TX frame started with no frame written");
+            end else if (!tx_exp_droppable[slot]) begin
+                words = (tx_exp_len[slot] + 7) / 8;
+                if (tx_put_words[slot] < words && tx_put_words[slot] < 16) begin
+                    $display("       %0d of %0d words written at the start", tx_put_words[slot], words);
+                    fail("TX started a frame before it was whole or 16 words were written");
+                end
+            end
+        end
+    endtask
+
     always @(posedge rgmii_txc) begin
         mon_low = rgmii_txd;
         mon_dv  = rgmii_tx_ctl;
@@ -542,6 +634,7 @@ module tb_rgmii_mac;
         if (mon_dv) begin
             if (!mon_active) begin
                 mon_active = 1'b1;
+                tx_check_start;
                 mon_len    = 0;
                 mon_er     = 1'b0;
             end
@@ -594,8 +687,8 @@ module tb_rgmii_mac;
         end
     endtask
 
-    reg [47:0] counter [0:7];
     integer    round;
+    integer    poll;
 
     initial begin : stimulus
         k = $urandom(seed);
@@ -628,6 +721,14 @@ module tb_rgmii_mac;
             wait_us(60);
         end
 
+        // TX frames held before 16 words, which must wait for them
+        for (round = 0; round < 3; round = round + 1) begin
+            tx_early_at = 1 + $urandom % 12;
+            for (poll = 0; poll < 200 && tx_early_at >= 0; poll = poll + 1)
+                wait_us(1);
+            wait_us(30);
+        end
+
         // RX resets at random points
         for (round = 0; round < 6; round = round + 1) begin
             wait_us(5 + $urandom % 30);
@@ -648,11 +749,10 @@ module tb_rgmii_mac;
         tx_gen_on = 1'b0;
         wait_us(60);
 
-        for (round = 0; round < 8; round = round + 1) begin
-            @(posedge core_clk) cnt_sel <= round[2:0];
-            @(posedge core_clk);
-            #0.1 counter[round] = cnt_value;
-        end
+        // Pending amounts reach the bank within 8 events of 40 cycles
+        wait_us(5);
+        if (count_outstanding)
+            fail("counter event not taken at the end");
 
         // RX checks
         if (rx_head != rx_tail)
@@ -677,6 +777,8 @@ module tb_rgmii_mac;
             fail("TX frames written differ from frames accounted");
         if (tx_underrun_seen != 3)
             fail("TX underrun test did not give three underruns");
+        if (tx_early_frames != 3)
+            fail("TX early hold test did not run three frames");
 
         $display("RX sent %0d got %0d (good %0d, error %0d, truncated %0d) lost %0d, counters %0d %0d %0d %0d",
                  rx_sent, rx_frames_got, rx_good_got, rx_errors_got, rx_trunc_got, rx_lost,

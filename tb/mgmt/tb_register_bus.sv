@@ -78,8 +78,10 @@ module tb_register_bus;
     reg  [5:0]    cnt_valid = 6'd0;
     reg  [71:0]   cnt_index = 72'd0;
     reg  [7:0]    tx_reset_drop = 8'd0;
-    wire [2:0]    port_cnt_sel;
-    wire [383:0]  port_cnt_value;
+    reg  [7:0]    port_cnt_valid = 8'd0;
+    reg  [23:0]   port_cnt_counter = 24'd0;
+    reg  [127:0]  port_cnt_amount = 128'd0;
+    wire [7:0]    port_cnt_taken;
 
     wire          access_mdc;
     wire          access_mdio_out;
@@ -127,8 +129,10 @@ module tb_register_bus;
         .cnt_valid       (cnt_valid),
         .cnt_index       (cnt_index),
         .tx_reset_drop   (tx_reset_drop),
-        .port_cnt_sel    (port_cnt_sel),
-        .port_cnt_value  (port_cnt_value),
+        .port_cnt_valid  (port_cnt_valid),
+        .port_cnt_counter (port_cnt_counter),
+        .port_cnt_amount (port_cnt_amount),
+        .port_cnt_taken  (port_cnt_taken),
         .access_mdc      (access_mdc),
         .access_mdio_out (access_mdio_out),
         .access_mdio_oe  (access_mdio_oe),
@@ -234,31 +238,6 @@ module tb_register_bus;
             end
         end
     end
-
-    // ------------------------------------------------------------------------
-    // MAC port counters
-    // ------------------------------------------------------------------------
-    // Counter c of port p is word 8p + c. The mux is combinational, as in
-    // rgmii_mac.
-    reg  [3071:0] mac_count = 3072'd0;
-    reg           mac_run   = 1'b0;
-
-    genvar port;
-    generate
-        for (port = 0; port < 8; port = port + 1) begin : g_mac
-            assign port_cnt_value[port*48 +: 48] = mac_count[(port*8 + port_cnt_sel)*48 +: 48];
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        if (mac_run)
-            for (int word = 0; word < 64; word = word + 1)
-                mac_count[word*48 +: 48] <= mac_count[word*48 +: 48] + 48'd1;
-    end
-
-    function automatic [47:0] mac_value(input integer port_number, input integer counter);
-        mac_value = mac_count[(port_number*8 + counter)*48 +: 48];
-    endfunction
 
     // ========================================================================
     // Output monitors
@@ -633,6 +612,83 @@ module tb_register_bus;
             legal_index = 12'h400 + (choice - 576);
     endfunction
 
+    // ------------------------------------------------------------------------
+    // MAC port counter events
+    // ------------------------------------------------------------------------
+    // Each MAC model sends an event of counter c with an amount, and the next
+    // one once port_cnt_taken has come and port_spacing cycles have passed
+    // since the last, as rgmii_mac does with its 32-cycle gap. An event is
+    // counted in the model when it is driven. port_fixed sends counter
+    // port_fixed_counter with amount 1 only.
+    bit        port_run [0:7];
+    bit        port_busy [0:7];
+    integer    port_wait [0:7];
+    integer    port_spacing = 32;
+    integer    port_amount_limit = 65536;
+    bit        port_fixed = 1'b0;
+    integer    port_fixed_counter = 0;
+    integer    port_events = 0;
+    integer    port_taken_early = 0;
+    bit        ports_on = 1'b0;
+
+    initial
+        for (int port_number = 0; port_number < 8; port_number = port_number + 1) begin
+            port_run[port_number]  = 1'b0;
+            port_busy[port_number] = 1'b0;
+            port_wait[port_number] = 0;
+        end
+
+    // The models sleep between port tests, which keeps the simulation fast
+    always @(posedge clk) begin
+        if (ports_on || port_cnt_taken != 8'd0 || port_cnt_valid != 8'd0)
+        for (int port_number = 0; port_number < 8; port_number = port_number + 1) begin
+            reg [2:0]  counter;
+            reg [15:0] amount;
+            reg [11:0] index;
+            port_cnt_valid[port_number] <= 1'b0;
+            if (rst) begin
+                port_busy[port_number] = 1'b0;
+            end else begin
+                if (port_cnt_taken[port_number]) begin
+                    if (!port_busy[port_number])
+                        port_taken_early = port_taken_early + 1;
+                    port_busy[port_number] = 1'b0;
+                end
+                if (port_wait[port_number] > 0)
+                    port_wait[port_number] = port_wait[port_number] - 1;
+                if (port_run[port_number] && !port_busy[port_number] && port_wait[port_number] == 0) begin
+                    counter = port_fixed ? port_fixed_counter : random_below(8);
+                    amount  = port_fixed ? 16'd1 : 1 + random_below(port_amount_limit - 1);
+                    index   = 16*port_number + counter;
+                    port_cnt_valid[port_number] <= 1'b1;
+                    port_cnt_counter[port_number*3 +: 3] <= counter;
+                    port_cnt_amount[port_number*16 +: 16] <= amount;
+                    count_expect[index] = count_expect[index] + amount;
+                    touched[index] = 1'b1;
+                    port_busy[port_number] = 1'b1;
+                    port_wait[port_number] = (port_spacing > 0) ? port_spacing - 1 : 0;
+                    port_events = port_events + 1;
+                end
+            end
+        end
+    end
+
+    task automatic ports_start(input [7:0] ports);
+        @(negedge clk);
+        for (int port_number = 0; port_number < 8; port_number = port_number + 1)
+            port_run[port_number] = ports[port_number];
+        ports_on = 1'b1;
+    endtask
+
+    task automatic ports_stop();
+        @(negedge clk);
+        for (int port_number = 0; port_number < 8; port_number = port_number + 1)
+            port_run[port_number] = 1'b0;
+        repeat (100) @(posedge clk);
+        @(negedge clk);
+        ports_on = 1'b0;
+    endtask
+
     function automatic [11:0] tx_reset_counter(input integer port_number);
         tx_reset_counter = (port_number < 4) ? 12'h132 : 12'h112;
     endfunction
@@ -698,9 +754,14 @@ module tb_register_bus;
         repeat (40) @(posedge clk);
     endtask
 
+    // Block RAM word of a counter index
+    function automatic [9:0] counter_word(input [11:0] index);
+        counter_word = index[10] ? {6'h0F, index[3:0]} : index[9:0];
+    endfunction
+
     // Sets a counter word directly, because 2^32 events are out of reach
     task automatic preload(input [11:0] index, input [47:0] value);
-        dut.counters.memory[index[9:0]] = value;
+        dut.counters.memory[counter_word(index)] = value;
         count_expect[index] = value;
         touched[index] = 1'b1;
     endtask
@@ -1414,29 +1475,55 @@ module tb_register_bus;
     // MAC port counters
     // ------------------------------------------------------------------------
     task automatic test_port_counters(input string section);
-        reg [47:0] got;
-        for (int word = 0; word < 64; word = word + 1)
-            mac_count[word*48 +: 48] = {random_word(), random_word()};
-        for (int port_number = 0; port_number < 8; port_number = port_number + 1)
-            for (int counter = 0; counter < 8; counter = counter + 1) begin
-                latch_read(16*port_number + counter, got, section);
-                check(got === mac_value(port_number, counter), section,
-                      $sformatf("port %0d counter %0d reads 0x%012h, expected 0x%012h",
-                                port_number, counter, got, mac_value(port_number, counter)));
-                check(port_cnt_sel === counter[2:0], section,
-                      $sformatf("port_cnt_sel %0d for counter %0d", port_cnt_sel, counter));
-            end
+        reg [11:0] index;
+        reg [47:0] base;
 
-        // Counters running across 2^32 while they are latched and read
+        // Every port back to back, every counter, amounts up to 65535
+        port_fixed   = 1'b0;
+        port_spacing = 0;
+        ports_start(8'hFF);
+        repeat (3000) @(posedge clk);
+        ports_stop();
+        check(port_events > 1000, section, $sformatf("only %0d port events were sent", port_events));
+
+        // Line rate with minimum frames: each pipeline lane one event in 16
+        // cycles (5.95 M/s is one in 16.8), each port one in 32 cycles as the
+        // MACs send, and TX reset drops on every port now and then. No event
+        // may be lost, so counter_overflow stays clear.
+        write_reg(`REG_CONTROL, 32'h3, section);
+        port_spacing = 32;
+        port_amount_limit = 4096;
+        ports_start(8'hFF);
+        for (int cycle = 0; cycle < 12000; cycle = cycle + 1) begin
+            reg [5:0] valid;
+            for (int lane = 0; lane < 6; lane = lane + 1) begin
+                valid[lane] = ((cycle + 5 * lane) % 16 == 0);
+                lane_index[lane] = pool[random_below(48)];
+            end
+            drive_events(valid, (cycle % 2000 < 24) ? 8'hFF : 8'h00);
+        end
+        idle_events(0);
+        ports_stop();
+        idle_events(200);
+        check_read(`REG_STATUS, section);
+        check(irq_n === 1'b1, section, "irq_n asserted at line rate");
+        check_touched(section);
+        write_reg(`REG_CONTROL, 32'h1, section);
+        port_amount_limit = 65536;
+
+        // One port counter running across 2^32 while it is latched and read
+        port_fixed   = 1'b1;
+        port_spacing = 0;
         for (int pass = 0; pass < 4; pass = pass + 1) begin
-            for (int word = 0; word < 64; word = word + 1)
-                mac_count[word*48 +: 48] = 48'h0000_FFFF_FFFF - 48'd700 + word;
-            @(posedge clk);
-            mac_run = 1'b1;
-            low_bound = mac_value(pass + 3, pass + 1);
-            wbuf[0] = 16*(pass + 3) + pass + 1;
+            index = 16*(pass + 3) + pass + 1;
+            base  = 48'h0000_FFFF_FFFF - 48'd40;
+            preload(index, base);
+            port_fixed_counter = pass + 1;
+            ports_start(8'h1 << (pass + 3));
+            low_bound = count_expect[index];
+            wbuf[0] = {20'd0, index};
             spi_write(`REG_COUNTER_SELECT, 1, 0, section);
-            high_bound = mac_value(pass + 3, pass + 1);
+            high_bound = count_expect[index];
             if (pass % 2) begin
                 spi_read(`REG_COUNTER_LO, 2, section);
                 count = {rbuf[1][15:0], rbuf[0]};
@@ -1449,10 +1536,13 @@ module tb_register_bus;
             check(count >= low_bound && count <= high_bound, section,
                   $sformatf("running port counter read 0x%012h, window 0x%012h to 0x%012h",
                             count, low_bound, high_bound));
-            check(mac_value(pass + 3, pass + 1) > 48'h0000_FFFF_FFFF, section, "port counter did not cross 2^32");
-            @(posedge clk);
-            mac_run = 1'b0;
+            check(count_expect[index] > 48'h0000_FFFF_FFFF, section, "port counter did not cross 2^32");
+            ports_stop();
+            check_counter(index, section);
         end
+        port_fixed = 1'b0;
+        check(port_taken_early == 0, section,
+              $sformatf("%0d port_cnt_taken pulses without an event", port_taken_early));
         check_pulses(section);
     endtask
 

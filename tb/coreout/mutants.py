@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# =============================================================================
+# mutants.py : planted faults that tb_coreout must catch
+# =============================================================================
+"""Copy the RTL or the vectors, plant one fault, and require the unit test to
+report a failure that the unchanged design does not.
+
+Usage: mutants.py WORK_DIR VECTOR_DIR
+
+VECTOR_DIR holds vectors_dN.txt and expected_dN.json of both directions.
+"""
+
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+RTL = ["rtl/core/admission.v", "rtl/core/frame_rebuild.v", "rtl/core/rebuild_context.v",
+       "rtl/core/header_store.v", "syn/coreout/coreout_top.v"]
+
+# name, direction, file, original text, planted text
+FAULTS = [
+    ("request issued with 32 free beats", 0, "rtl/core/admission.v",
+     "free_ok       <= |req_free[9:6];", "free_ok       <= |req_free[9:5];"),
+    ("upstream request header bytes one beat late", 0, "rtl/core/admission.v",
+     "<< (DIRECTION ? 0 : 8);", "<< (DIRECTION ? 0 : 0);"),
+    ("request built from the next header store slot", 1, "rtl/core/admission.v",
+     "hs_rd_addr  <= {cmd_head[`CMD_PORT], cmd_head[`CMD_SLOT], FIRST_WORD};",
+     "hs_rd_addr  <= {cmd_head[`CMD_PORT], cmd_head[`CMD_SLOT] + 3'd1, FIRST_WORD};"),
+    ("job sent to a busy head", 0, "rtl/core/admission.v",
+     "if (!head_busy[l] && queue_fill[l] != 0)", "if (queue_fill[l] != 0)"),
+    ("job address words sent in reverse", 1, "rtl/core/admission.v",
+     "assign store_rd_addr = {send_row, send_step[1:0]};",
+     "assign store_rd_addr = {send_row, 2'd3 - send_step[1:0]};"),
+    ("job_done pulsed for the next head", 1, "rtl/core/frame_rebuild.v",
+     "job_done   <= done_grant;", "job_done   <= {done_grant[2:0], done_grant[3]};"),
+    ("job beat count one short", 0, "rtl/core/frame_rebuild.v",
+     "wire       beat_last = beat == BEATS - 1;", "wire       beat_last = beat == BEATS - 2;"),
+    ("address sum end-around carry dropped", 1, "rtl/core/frame_rebuild.v",
+     "wire [15:0] resolved = add_0[16] ? add_1 : add_0[15:0];",
+     "wire [15:0] resolved = add_0[15:0];"),
+]
+
+# name, direction, field of the first frame record (F line) to change, how
+VECTOR_FAULTS = [
+    ("lookup key of a frame changed in the vectors", 0, 6, lambda v: "%x" % (int(v, 16) ^ 8)),
+    ("egress of a frame changed in the vectors", 1, 14, lambda v: str((int(v) + 1) % 4)),
+]
+
+
+def simulate(work, direction, rtl_files, vectors, expected):
+    vvp = os.path.join(work, "tb.vvp")
+    log = os.path.join(work, "sim.log")
+    build = subprocess.run(
+        ["iverilog", "-g2005", "-Wno-timescale", "-Irtl/include",
+         "-P", "tb_coreout.DIRECTION=%d" % direction, "-o", vvp, "tb/coreout/tb_coreout.v"]
+        + rtl_files, capture_output=True, text=True)
+    if build.returncode != 0:
+        return None
+    sim = subprocess.run(["vvp", "-n", vvp, "+vectors=" + vectors, "+log=" + log, "+seed=1"],
+                         capture_output=True, text=True, timeout=1800)
+    check = subprocess.run([sys.executable, "tb/coreout/check_results.py", "--expected", expected,
+                            "--log", log], capture_output=True, text=True)
+    lines = [l for l in (sim.stdout + check.stdout).splitlines()
+             if l.startswith(("FAIL", "ERROR")) and "problems" not in l]
+    if check.returncode == 0 and not lines:
+        return set()
+    # cycle numbers differ between runs, so they are not compared
+    return set(re.sub(r"cycle \d+", "cycle N", l) for l in lines) or {"FAIL without a line"}
+
+
+def run(job, work_root, vector_dir, baseline):
+    kind, index, name, direction, change = job
+    work = os.path.join(work_root, "%s%d" % (kind, index))
+    os.makedirs(work, exist_ok=True)
+    vectors = os.path.join(vector_dir, "vectors_d%d.txt" % direction)
+    expected = os.path.join(vector_dir, "expected_d%d.json" % direction)
+    rtl_files = list(RTL)
+    if kind == "rtl":
+        path, original, planted = change
+        text = open(path).read()
+        if text.count(original) != 1:
+            return "BROKEN %s: text to change found %d times" % (name, text.count(original)), False
+        target = os.path.join(work, os.path.basename(path))
+        open(target, "w").write(text.replace(original, planted))
+        rtl_files[rtl_files.index(path)] = target
+    else:
+        column, edit = change
+        lines = open(vectors).read().splitlines()
+        row = next(n for n, l in enumerate(lines) if l.startswith("F ") and l.split()[14] != "-1")
+        fields = lines[row].split()
+        fields[column] = edit(fields[column])
+        lines[row] = " ".join(fields)
+        vectors = os.path.join(work, "vectors.txt")
+        open(vectors, "w").write("\n".join(lines) + "\n")
+    failures = simulate(work, direction, rtl_files, vectors, expected)
+    if failures is None:
+        return "BROKEN %s: does not build" % name, False
+    new = sorted(failures - baseline[direction])
+    if not new:
+        return "MISSED %s" % name, False
+    return "caught %s: %s" % (name, new[0]), True
+
+
+def main():
+    work_root, vector_dir = sys.argv[1], sys.argv[2]
+    baseline = {}
+    for direction in (0, 1):
+        work = os.path.join(work_root, "base%d" % direction)
+        os.makedirs(work, exist_ok=True)
+        baseline[direction] = simulate(work, direction, RTL,
+                                       os.path.join(vector_dir, "vectors_d%d.txt" % direction),
+                                       os.path.join(vector_dir, "expected_d%d.json" % direction))
+        if baseline[direction] is None:
+            print("BROKEN unchanged design does not build")
+            sys.exit(1)
+        print("direction %d: unchanged design reports %d failures" % (direction, len(baseline[direction])))
+
+    jobs = [("rtl", i, f[0], f[1], f[2:]) for i, f in enumerate(FAULTS)]
+    jobs += [("vec", i, f[0], f[1], f[2:]) for i, f in enumerate(VECTOR_FAULTS)]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        results = list(pool.map(lambda job: run(job, work_root, vector_dir, baseline), jobs))
+    missed = 0
+    for line, caught in results:
+        print(line)
+        missed += 0 if caught else 1
+    print("%d of %d planted faults missed" % (missed, len(jobs)))
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()
