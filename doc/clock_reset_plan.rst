@@ -103,11 +103,13 @@ The crossings are given in the following table. Periods are 8 ns for the
 Crossing                                Count   Synchronizer               Bound
 ======================================= ======= ========================== =========
 ``rx_clk[p]`` to core: RX frame FIFO    8       async FIFO, 4 KB           8 ns
-core to ``tx_clk``: TX frame FIFO       8       async FIFO, 4 KB           8 ns
-core to lookup: request FIFO            2       async FIFO                 10 ns
-lookup to core: result FIFO             2       async FIFO                 10 ns
-lookup to SRAM: exception request       2       async FIFO                 8 ns
-SRAM to lookup: exception result        2       async FIFO                 8 ns
+core to ``tx_clk``: TX crossing FIFO    8       async FIFO, 16 words       8 ns
+                                                behind the 4 KB TX FIFO
+                                                in ``core_clk``
+core to lookup: request FIFO            2       async FIFO, 72 x 512       10 ns
+lookup to core: result FIFO             2       async FIFO, 72 x 512       10 ns
+lookup to SRAM: exception request       2       async FIFO, 72 x 512       8 ns
+SRAM to lookup: exception result        2       async FIFO, 72 x 512       8 ns
 core to SRAM: management operation      1       toggle handshake, staged   8 ns
                                                 data held until op_busy
                                                 clears
@@ -123,13 +125,15 @@ core to lookup: DMR capture at commit   1       snapshot held in core from 10 ns
                                                 commit_pending clears
 lookup to core: commit_pending,         1       two-flop per level         10 ns
 active_gen
-lookup and SRAM to core: epoch bump     1       toggle synchronizer        8 ns
+lookup and SRAM to core: reset level    2       two-flop per admission,    8 ns
+for the epoch bump                              edge taken in core
 ``tx_clk`` to core: frame sent,         8       toggle per frame, at most  8 ns
 TX reset drop                                   one per 672 ns
 reset of each domain, both FIFO sides   all     ``reset_sync``             receiving
                                                                            period
 PLL lock to core                        2       two-flop                   10 ns
 SPI SCK, CS, MOSI to core               3       two-flop                   pin input
+MDIO inputs to core                     2       two-flop                   pin input
 ``sram_capture_clk`` to ``sram_clk``    36      synchronous, phase 22.5    see 4.3
 ======================================= ======= ========================== =========
 

@@ -79,6 +79,54 @@ rd_active       out   1        both sides out of reset, seen from the read side
 rd_level        out   D+1      words held, seen from the read side
 =============== ===== ======== ================================================
 
+3.1 Free count and read paths
+-----------------------------
+
+``wr_free`` is the number of free words seen from the write side. It is
+registered and lags the reads by the synchronizer, so it never overstates the
+room, and it reads zero while ``wr_active`` is low. ``RAM_STYLE`` "block"
+places the storage in block RAM. ``FAST_READ`` shortens the read path:
+with 1 the empty test is taken straight from the synchronized write pointer
+(one cycle less), and with 2 the RAM read register also drives ``rd_data``
+(two cycles less), which suits a reader that registers ``rd_data`` at once.
+The request FIFOs use 2, the result FIFOs 1.
+
+3.2 Stale-result filter
+-----------------------
+
+A reset on one side of a crossing pair empties both FIFOs, while the server on
+the other side (a lookup pipeline or the exception table) still owes results
+for requests that it took before. Those results would pair with the next
+requests, because results return in request order and carry no check.
+``stale_filter`` sits between the server's result output and the result
+FIFO. It counts the requests the server takes (``request_taken``) and the
+results that leave the server, and counts both in the cycle they happen.
+``active`` is high while both FIFOs of the pair are active as seen from the
+server (the request FIFO's ``rd_active`` and the result FIFO's
+``wr_active``), and the server's request join is held clear while it is low,
+so the server takes requests only while ``active`` is high. While it is low,
+every result is discarded and the number still owed after that cycle is
+latched as stale. When ``active`` returns, that many results are discarded
+before the next one passes, so every result that reaches the FIFO answers a
+request taken after the link came back. Results pass in the cycle they are
+offered. The count is 7 bits at the lookup pipelines (32 contexts and the
+output stage) and 6 bits at the exception table (8 results per index and its
+pipeline), both above the most results a server can owe, and ``rst`` (the
+server's reset) clears both counts. Its ports are given in the following
+table.
+
+=============== ===== ======== ================================================
+Port            Dir   Width    Function
+=============== ===== ======== ================================================
+clk, rst        in    1        server domain
+active          in    1        link active, seen from the server side
+request_taken   in    1        the server took a request in this cycle
+in_valid        in    1        result offered by the server
+in_ready        out   1        high while discarding, else ``out_ready``
+out_valid       out   1        result passed to the FIFO
+out_ready       in    1
+=============== ===== ======== ================================================
+
 4 Unit Ports
 ============
 
@@ -87,7 +135,7 @@ rd_level        out   D+1      words held, seen from the read side
 
 One instance per port. The RX side strips preamble, SFD and FCS, checks the
 FCS and writes a 4 KB RX FIFO. The TX side pads to 60 bytes, adds preamble and
-FCS, and starts a frame when it is whole in the 4 KB TX FIFO or 128 bytes of it
+FCS, and starts a frame when it is whole in the TX FIFOs or 32 bytes of it
 are there. The ports are given in the following table.
 
 ================= ===== ====== ==================================================
@@ -455,11 +503,13 @@ Each pipeline has a header store of 256 words of 64 bits in block RAM,
 addressed ``{port[1:0], slot[2:0], word[2:0]}``. The parser writes snoop words
 0 to 7 of every frame into the row of its port's current slot. The slot of a
 port advances after each frame whose verdict is ``V_TRANSLATE``, so the words
-of a frame that needs a lookup stay in place until eight later frames of the
-same port have needed one. The admission reads the store to build the lookup
-request. Because translated frames are at least 6 words long (8 upstream), a
-slot is reused no sooner than 48 cycles after its request was issued, and the
-request builder takes at most 6 cycles per request plus its queue.
+of a frame that needs a lookup stay in place until seven more translated
+frames of the same port have been written. The admission reads the store to
+build the lookup request. Translated frames are at least 6 words long
+downstream and 8 upstream, so the words that the request builder reads are
+overwritten no sooner than 44 cycles (downstream) and 58 cycles (upstream)
+after the record. A command waits at most for the three commands ahead of it,
+at 5 cycles each (2 downstream), before its own reads, 25 cycles upstream.
 
 4.9.2 Descriptor record
 ~~~~~~~~~~~~~~~~~~~~~~~

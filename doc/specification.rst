@@ -318,9 +318,12 @@ FIFO. A frame lost after that point in a transmit domain reset is counted once
 more, as a tx_reset drop of the direction whose egress port it was on (see 6),
 and a TX underrun sends the frame with a bad FCS and counts it in the port
 counter c = 6. Drop reason 24 (tx_underrun) is therefore not used by the
-direction counters. Frames start only when they are whole or 128 bytes of them
-are in the TX FIFO, and the rebuild fills a FIFO faster than the line drains
-it, so the underrun counter stays zero in normal operation.
+direction counters. Frames start only when they are whole or 32 bytes of them
+are in the TX crossing FIFO. The rebuild fills an egress at 1.6 Gb/s or more
+with all four contexts busy, one turn of four words in every 16 cycles, so
+the next words arrive within 270 ns of the start, before the four words and
+the preamble (320 ns) are sent, and the underrun counter stays zero in normal
+operation.
 
 6 Domain Resets
 ===============
@@ -407,37 +410,47 @@ busy, and drops the excess at admission as egress_congested.
 7.1 Cycle budget per interface
 ------------------------------
 
-No per-packet interface moves a whole packet descriptor in one cycle. Each
-pipeline carries at most 5.95 M packets/s, which leaves 16.8 ``core_clk``
-cycles, 12.6 ``lookup_clk`` cycles and 21.0 ``sram_clk`` cycles per packet, and
-a per-port path carries at most 1.488 M frames/s, 67.2 ``core_clk`` cycles per
-frame. The beats per packet of each interface (their formats are in the
-microarchitecture document, Beat links) are held against these cycles in the
-following table. Load is beats per packet over cycles per packet.
+No per-packet interface moves a whole packet descriptor in one cycle. With
+64-byte minimum frames each pipeline carries at most 5.95 M packets/s, which
+leaves 16.8 ``core_clk`` cycles, 12.6 ``lookup_clk`` cycles and 21.0
+``sram_clk`` cycles per packet, and a per-port path carries at most 1.488 M
+frames/s, 67.2 ``core_clk`` cycles per frame. The cycles that each interface
+spends per packet (their formats are in the microarchitecture document, Beat
+links) are held against these in the following table. A message takes
+exactly its beat count in cycles, except in the request builder, which spends
+one cycle more per upstream request. Load is cycles used over cycles per
+packet.
 
 =============================================== ======= ========== ======= ============
-Interface                                       Clock   Beats      Cycles  Load
+Interface                                       Clock   Cycles     Per     Load
+                                                        used       packet
 =============================================== ======= ========== ======= ============
 MAC RX stream, one port, 64-byte frames         core    8          67.2    12%
 arbiter to payload buffer and parser            core    8          16.8    48%
 parser to header store                          core    8          16.8    48%
 parser to admission, record                     core    1          16.8    6%
-admission to request FIFO, up / down            core    4 / 2      16.8    24% / 12%
+admission to request FIFO, up / down            core    5 / 2      16.8    30% / 12%
 request FIFO to lookup, up / down               lookup  4 / 2      12.6    32% / 16%
 lookup to result FIFO, up / down                lookup  2 / 5      12.6    16% / 40%
 result FIFO to admission, up / down             core    2 / 5      16.8    12% / 30%
 lookup to exception request FIFO                lookup  2          12.6    16%
 exception request FIFO to table, each index     sram    2          21.0    10%
-exception table to result FIFO, each index      sram    2          21.0    10%
+exception table to result FIFO, each index      sram    1          21.0    5%
 admission to rebuild job, up / down             core    2 / 5      16.8    12% / 30%
-rebuild to MAC TX stream, one port, 66 bytes    core    9          68.8    13%
+rebuild to MAC TX stream, one port, 62 bytes    core    8          68.8    12%
 =============================================== ======= ========== ======= ============
 
 The downstream job path carries at most the IPv6 egress rate (5.81 M/s, 17.2
-cycles), and the request builder reads one header word per cycle, so an
-upstream request occupies it for 5 cycles. Every crossing FIFO holds 512
-beats, more than a hundred messages, so the lookup-lost drop at a full request
-FIFO cannot occur at line rate.
+cycles). Every crossing FIFO holds 512 beats, more than a hundred messages, so
+the lookup-lost drop at a full request FIFO cannot occur at line rate.
+
+The MACs pass frames shorter than 64 bytes to the parser, which translates a
+46-byte IPv4 frame (42 bytes of UDP packet). At line rate such frames last
+528 ns, so the downstream pipeline can see 7.58 M packets/s, 13.2 ``core_clk``,
+9.9 ``lookup_clk`` and 16.5 ``sram_clk`` cycles per packet. The heaviest
+interface is then the downstream lookup result at 5 of 9.9 cycles (51%), and
+the SRAM carries 5 words per lookup at 13.5 M lookups/s, 54% of its words,
+below the 70% limit. Upstream frames cannot be shorter than 66 bytes.
 
 8 Latency
 =========

@@ -14,11 +14,14 @@ TBTOP_OPT     := OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1
 TEST_TARGETS += tb-top
 FULL_TARGETS += tb-top-full
 
+# A unit's own simulation checks print ERROR lines, which fail the run too
 tb-top: tb-top-build
-	$(TBTOP_BIN) $(TBTOP_CASES)
+	$(TBTOP_BIN) $(TBTOP_CASES) > $(TBTOP_DIR)/run.log 2>&1; status=$$?; cat $(TBTOP_DIR)/run.log; \
+	    [ $$status = 0 ] && ! grep -q 'ERROR' $(TBTOP_DIR)/run.log
 
 tb-top-full: tb-top-build
-	$(TBTOP_BIN) $(sort $(wildcard tests/cases/*.vec))
+	$(TBTOP_BIN) $(sort $(wildcard tests/cases/*.vec)) > $(TBTOP_DIR)/full.log 2>&1; status=$$?; \
+	    cat $(TBTOP_DIR)/full.log; [ $$status = 0 ] && ! grep -q 'ERROR' $(TBTOP_DIR)/full.log
 
 # Build against the RTL; there is no fallback when relay_top is missing
 tb-top-build:

@@ -116,6 +116,23 @@ module relay_core (
         .rst_out (registers_rst)
     );
 
+    // The MDIO inputs are asynchronous to core_clk, and the TX reset drops
+    // come from the MACs at the die edges, so both are registered first
+    wire [1:0] mdio_in_sync;
+    reg  [7:0] tx_reset_drop_q;
+
+    sync_bit #(.WIDTH(2)) mdio_in_synchronizer (
+        .clk (core_clk),
+        .d   ({core_mdio_in, access_mdio_in}),
+        .q   (mdio_in_sync)
+    );
+
+    always @(posedge core_clk or posedge registers_rst)
+        if (registers_rst)
+            tx_reset_drop_q <= 8'd0;
+        else
+            tx_reset_drop_q <= tx_reset_drop;
+
     register_bus registers (
         .clk             (core_clk),
         .rst             (registers_rst),
@@ -152,7 +169,7 @@ module relay_core (
         .barrier_done    (barrier_done),
         .cnt_valid       (cnt_valid),
         .cnt_index       (cnt_index),
-        .tx_reset_drop   (tx_reset_drop),
+        .tx_reset_drop   (tx_reset_drop_q),
         .port_cnt_valid  (port_cnt_valid),
         .port_cnt_counter (port_cnt_counter),
         .port_cnt_amount (port_cnt_amount),
@@ -161,11 +178,11 @@ module relay_core (
         .access_mdc      (access_mdc),
         .access_mdio_out (access_mdio_out),
         .access_mdio_oe  (access_mdio_oe),
-        .access_mdio_in  (access_mdio_in),
+        .access_mdio_in  (mdio_in_sync[0]),
         .core_mdc        (core_mdc),
         .core_mdio_out   (core_mdio_out),
         .core_mdio_oe    (core_mdio_oe),
-        .core_mdio_in    (core_mdio_in)
+        .core_mdio_in    (mdio_in_sync[1])
     );
 
     // ========================================================================
@@ -353,29 +370,15 @@ module relay_core (
     // ========================================================================
     // An SRAM reset discards exception requests in flight, so it also resets
     // the lookup pipelines that wait for their results.
+    // Each admission takes the loss through a synchronizer of its own, so
+    // the epoch bump leaves a flip-flop beside it.
     wire lookup_pipe_rst;
-    wire lookup_loss_level;
-    reg  lookup_loss_seen;
-    wire lookup_epoch_bump = lookup_loss_level & ~lookup_loss_seen;
 
     reset_sync lookup_pipe_reset (
         .clk     (lookup_clk),
         .arst_in (lookup_rst | sram_rst),
         .rst_out (lookup_pipe_rst)
     );
-
-    sync_bit #(.WIDTH(1)) lookup_loss_sync (
-        .clk (core_clk),
-        .d   (lookup_rst | sram_rst),
-        .q   (lookup_loss_level)
-    );
-
-    always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            lookup_loss_seen <= 1'b0;
-        else
-            lookup_loss_seen <= lookup_loss_level;
-    end
 
     // ========================================================================
     // Pipelines, upstream (d = 0) and downstream (d = 1)
@@ -412,6 +415,26 @@ module relay_core (
             reset_sync admit_reset   (.clk (core_clk), .arst_in (core_rst), .rst_out (admit_rst));
             reset_sync rebuild_reset (.clk (core_clk), .arst_in (core_rst), .rst_out (rebuild_rst));
             reset_sync mgmt_reset    (.clk (core_clk), .arst_in (core_rst), .rst_out (mgmt_rst));
+
+            // Lookup loss, seen by this admission
+            wire lookup_loss_level;
+            reg  lookup_loss_seen;
+            reg  lookup_epoch_bump;
+
+            sync_bit #(.WIDTH(1)) lookup_loss_sync (
+                .clk (core_clk),
+                .d   (lookup_rst | sram_rst),
+                .q   (lookup_loss_level)
+            );
+
+            always @(posedge core_clk or posedge admit_rst)
+                if (admit_rst) begin
+                    lookup_loss_seen  <= 1'b0;
+                    lookup_epoch_bump <= 1'b0;
+                end else begin
+                    lookup_loss_seen  <= lookup_loss_level;
+                    lookup_epoch_bump <= lookup_loss_level & ~lookup_loss_seen;
+                end
 
             // Local copies of the static configuration
             reg          cfg_enable;
@@ -622,7 +645,11 @@ module relay_core (
             wire [71:0]       lres_beat;
             wire              lres_active;
 
-            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) request_fifo (
+            // The lookup takes requests only while both FIFOs of the pair
+            // are active, the same condition under which its results count
+            wire              lookup_link = lreq_active & lres_active;
+
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block"), .FAST_READ(2)) request_fifo (
                 .wr_clk    (core_clk),
                 .wr_rst    (admit_rst),
                 .wr_valid  (req_valid),
@@ -639,7 +666,7 @@ module relay_core (
                 .rd_level  ()
             );
 
-            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) result_fifo (
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block"), .FAST_READ(1)) result_fifo (
                 .wr_clk    (lookup_clk),
                 .wr_rst    (lookup_pipe_rst),
                 .wr_valid  (lres_beat_valid),
@@ -669,7 +696,7 @@ module relay_core (
             beat_deserializer #(.BEATS(REQ_BEATS)) request_join (
                 .clk       (lookup_clk),
                 .rst       (lookup_pipe_rst),
-                .clear     (!lreq_active),
+                .clear     (!lookup_link),
                 .in_valid  (lreq_beat_valid),
                 .in_ready  (lreq_beat_ready),
                 .in_data   (lreq_beat),
@@ -686,7 +713,7 @@ module relay_core (
             stale_filter #(.COUNT_W(7)) result_flush (
                 .clk           (lookup_clk),
                 .rst           (lookup_pipe_rst),
-                .active        (lres_active),
+                .active        (lookup_link),
                 .request_taken (lreq_valid & lreq_ready),
                 .in_valid      (lres_valid),
                 .in_ready      (lres_ready),
@@ -774,15 +801,12 @@ module relay_core (
             wire               exq_rd_active;
             wire [143:0]       exq_sram_message;
 
-            wire               exr_sram_beat_valid;
-            wire               exr_sram_beat_ready;
-            wire [71:0]        exr_sram_beat;
             wire               exr_wr_active;
-            wire               exr_beat_valid;
-            wire               exr_beat_ready;
-            wire [71:0]        exr_beat;
-            wire               exr_rd_active;
-            wire [143:0]       exr_message;
+
+            // The exception table takes requests only while both FIFOs of
+            // the pair are active, the same condition under which its results
+            // count
+            wire               exception_link = exq_rd_active & exr_wr_active;
 
             beat_serializer #(.BEATS(`EX_BEATS)) exception_request_split (
                 .clk       (lookup_clk),
@@ -816,7 +840,7 @@ module relay_core (
             beat_deserializer #(.BEATS(`EX_BEATS)) exception_request_join (
                 .clk       (sram_clk),
                 .rst       (sram_rst),
-                .clear     (!exq_rd_active),
+                .clear     (!exception_link),
                 .in_valid  (exq_sram_beat_valid),
                 .in_ready  (exq_sram_beat_ready),
                 .in_data   (exq_sram_beat),
@@ -835,7 +859,7 @@ module relay_core (
             stale_filter #(.COUNT_W(6)) exception_result_flush (
                 .clk           (sram_clk),
                 .rst           (sram_rst),
-                .active        (exr_wr_active),
+                .active        (exception_link),
                 .request_taken (exq_valid_sram[d] & exq_ready_sram[d]),
                 .in_valid      (exr_valid_sram[d]),
                 .in_ready      (exr_ready_sram[d]),
@@ -843,48 +867,29 @@ module relay_core (
                 .out_ready     (exr_kept_ready)
             );
 
-            beat_serializer #(.BEATS(`EX_BEATS)) exception_result_split (
-                .clk       (sram_clk),
-                .rst       (sram_rst),
-                .clear     (!exr_wr_active),
-                .in_valid  (exr_kept_valid),
-                .in_ready  (exr_kept_ready),
-                .in_data   ({{(144-`EXRES_W){1'b0}}, exr_data_sram[d]}),
-                .out_valid (exr_sram_beat_valid),
-                .out_ready (exr_sram_beat_ready),
-                .out_data  (exr_sram_beat)
-            );
+            // The result fits one beat without its tag, which the lookup
+            // does not use because results return in request order
+            wire [71:0] exr_sram_word = {{(72-`EXRES_TAG_LO){1'b0}}, exr_data_sram[d][`EXRES_TAG_LO-1:0]};
+            wire [71:0] exr_word;
 
-            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block")) exception_result_fifo (
+            async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .RAM_STYLE("block"), .FAST_READ(1)) exception_result_fifo (
                 .wr_clk    (sram_clk),
                 .wr_rst    (sram_rst),
-                .wr_valid  (exr_sram_beat_valid),
-                .wr_ready  (exr_sram_beat_ready),
-                .wr_data   (exr_sram_beat),
+                .wr_valid  (exr_kept_valid),
+                .wr_ready  (exr_kept_ready),
+                .wr_data   (exr_sram_word),
                 .wr_active (exr_wr_active),
                 .wr_free   (),
                 .rd_clk    (lookup_clk),
                 .rd_rst    (lookup_pipe_rst),
-                .rd_valid  (exr_beat_valid),
-                .rd_ready  (exr_beat_ready),
-                .rd_data   (exr_beat),
-                .rd_active (exr_rd_active),
+                .rd_valid  (exr_valid),
+                .rd_ready  (exr_ready),
+                .rd_data   (exr_word),
+                .rd_active (),
                 .rd_level  ()
             );
 
-            beat_deserializer #(.BEATS(`EX_BEATS)) exception_result_join (
-                .clk       (lookup_clk),
-                .rst       (lookup_pipe_rst),
-                .clear     (!exr_rd_active),
-                .in_valid  (exr_beat_valid),
-                .in_ready  (exr_beat_ready),
-                .in_data   (exr_beat),
-                .out_valid (exr_valid),
-                .out_ready (exr_ready),
-                .out_data  (exr_message)
-            );
-
-            assign exr_data = exr_message[`EXRES_W-1:0];
+            assign exr_data = {{(`EXRES_W-`EXRES_TAG_LO){1'b0}}, exr_word[`EXRES_TAG_LO-1:0]};
 
             // Egress
             frame_rebuild #(.DIRECTION(d)) rebuild (

@@ -571,9 +571,34 @@ def case_egress():
     return case
 
 
+def case_latency():
+    config = base_config()
+    config.ipv6_mtu = 1520
+    case = Case("latency", config, "idle egress, every ingress port busy, 64 and 1518 bytes")
+    case.line("latency_limit 2000")
+    case.comment("traffic")
+    # Every round sends one frame on each of the eight ports at once, and
+    # each goes to its own egress port, which has been idle for the gap.
+    for round_index, (up_size, down_size) in enumerate([(4, 18)] * 4 + [(1452, 1472)] * 2):
+        for port in range(4):
+            src, address, psid = ce(config, port)
+            remote = REMOTES[port]
+            down = port + 4
+            case.gap(port, 20000)
+            case.gap(down, 20000)
+            case.frame(port, up_udp(config, port, src, remote, psid_port(psid), 4000, up_size,
+                                    seed=round_index * 8 + port), check=codes.TRANSLATE)
+            case.frame(down, down_udp(config, down, remote, address, 4000, psid_port(psid),
+                                      down_size, seed=round_index * 8 + down),
+                       check=codes.TRANSLATE)
+    case.drain()
+    case.accounting()
+    return case
+
+
 CASES = [case_smoke, case_frame_sizes, case_exceptions, case_bad_fcs, case_no_rule,
          case_hop_limit, case_drops, case_rule_commit, case_accounting, case_fragments,
-         case_mtu, case_icmp_errors, case_punt, case_egress]
+         case_mtu, case_icmp_errors, case_punt, case_egress, case_latency]
 
 
 def main(argv):

@@ -5,7 +5,8 @@
 module async_fifo #(
     parameter WIDTH      = 8,
     parameter DEPTH_LOG2 = 4,
-    parameter RAM_STYLE  = "distributed"
+    parameter RAM_STYLE  = "distributed",
+    parameter FAST_READ  = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -166,19 +167,27 @@ module async_fifo #(
     (* async_reg = "true" *) reg [PTR_W-1:0] sync_wr_gray_meta;
     (* async_reg = "true" *) reg [PTR_W-1:0] sync_wr_gray;
 
-    wire             rd_fire    = out_valid & rd_ready;
+    // FAST_READ 1 takes the empty test straight from the synchronizer, one
+    // cycle less. FAST_READ 2 also lets the RAM read register drive rd_data,
+    // one more, for a reader that registers rd_data at once, because the
+    // block RAM clock-to-out takes half of a 100 MHz period.
+    localparam EMPTY_NOW = FAST_READ >= 1;
+    localparam RAM_OUT   = FAST_READ >= 2;
+
+    wire             read_empty = EMPTY_NOW ? (rd_gray == sync_wr_gray) : empty;
+    wire             rd_fire    = (RAM_OUT ? ram_valid : out_valid) & rd_ready;
     wire             out_free   = ~out_valid | rd_fire;
-    wire             out_load   = ram_valid & out_free;
-    wire             ram_free   = ~ram_valid | out_load;
-    wire             ram_read   = ram_free & ~empty & rd_active;
+    wire             out_load   = RAM_OUT ? 1'b0 : ram_valid & out_free;
+    wire             ram_free   = ~ram_valid | (RAM_OUT ? rd_fire : out_load);
+    wire             ram_read   = ram_free & ~read_empty & rd_active;
     reg  [PTR_W-1:0] rd_bin_1;
     reg  [PTR_W-1:0] rd_gray_1;
     wire [PTR_W-1:0] rd_bin_2   = rd_bin_1 + 1'b1;
     wire             empty_if_read = (rd_gray_1 == sync_wr_gray);
     wire             empty_if_hold = (rd_gray == sync_wr_gray);
 
-    assign rd_valid = out_valid;
-    assign rd_data  = out_data;
+    assign rd_valid = RAM_OUT ? ram_valid : out_valid;
+    assign rd_data  = RAM_OUT ? ram_data  : out_data;
 
     always @(posedge rd_clk or posedge rd_side_rst) begin
         if (rd_side_rst) begin
@@ -204,7 +213,7 @@ module async_fifo #(
 
             if (ram_read)
                 ram_valid <= 1'b1;
-            else if (out_load)
+            else if (RAM_OUT ? rd_fire : out_load)
                 ram_valid <= 1'b0;
 
             if (out_load)

@@ -163,21 +163,30 @@ module frame_rebuild #(
         if (word_valid && word_last)
             head_sum[word_egress] <= resolved;
 
-    // A head is valid from its sum until its frame is finished, and job_done
-    // follows one cycle after the head is freed.
+    // A head is valid from its first beat until its frame is finished, and
+    // job_done follows one cycle after the head is freed. The context starts
+    // its payload reads from beat 0, and the address words and their sum
+    // complete at most 6 cycles later (2 upstream), while the context needs
+    // them only from its first streamed word, which waits for at least 7
+    // header words to return from the payload buffer. The check below holds
+    // the simulation to that.
     reg [3:0] done_grant;
+    reg [3:0] head_complete;
+    wire [3:0] head_first = {4{job_valid && beat_head}} & (4'd1 << job_egress);
+    wire [3:0] head_summed = {4{word_valid && word_last}} & (4'd1 << word_egress);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            head_valid <= 4'd0;
-            job_done   <= 4'd0;
+            head_valid    <= 4'd0;
+            head_complete <= 4'd0;
+            job_done      <= 4'd0;
         end else begin
-            head_valid <= (head_valid & ~done_grant)
-                        | ({4{word_valid && word_last}} & (4'd1 << word_egress));
-            job_done   <= done_grant;
+            head_valid    <= (head_valid & ~done_grant) | head_first;
+            head_complete <= (head_complete & ~done_grant & ~head_first) | head_summed;
+            job_done      <= done_grant;
         end
 
-    wire [3:0]  read_want, read_more;
+    wire [3:0]  read_want, read_more, read_head;
     wire [10:0] read_addr  [0:3];
     wire [7:0]  read_index [0:3];
     wire [3:0]  done_request;
@@ -197,12 +206,18 @@ module frame_rebuild #(
     wire issue = burst_active && burst_left != 3'd0 && read_more[burst_context];
     wire burst_over = !issue || burst_left == 3'd1;
 
+    // Header reads win over body reads, round robin within each class. A
+    // context fetches at most three header bursts, so a body waits at most
+    // nine bursts behind the other three heads.
+    wire [3:0] read_urgent = read_want & read_head;
+    wire [3:0] read_class  = |read_urgent ? read_urgent : read_want;
+
     reg  [3:0] next_pick;
     integer r;
     always @* begin
         next_pick = 4'd0;
         for (r = 3; r >= 0; r = r - 1)
-            if (read_want[read_turn + r[1:0]])
+            if (read_class[read_turn + r[1:0]])
                 next_pick = 4'd1 << (read_turn + r[1:0]);
     end
     wire       next_any = |next_pick;
@@ -486,6 +501,7 @@ module frame_rebuild #(
                 .size_oversize   (oversize[2]),
                 .read_want       (read_want[g]),
                 .read_more       (read_more[g]),
+                .read_head       (read_head[g]),
                 .read_addr       (read_addr[g]),
                 .read_index      (read_index[g]),
                 .read_grant      (read_grant[g]),
@@ -509,6 +525,18 @@ module frame_rebuild #(
             );
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // The addresses and their sum must be complete before a context streams
+    wire [3:0] context_streaming = {egress[3].engine.state == 3'd2, egress[2].engine.state == 3'd2,
+                                    egress[1].engine.state == 3'd2, egress[0].engine.state == 3'd2};
+    integer check;
+    always @(posedge clk)
+        for (check = 0; check < 4; check = check + 1)
+            if (context_streaming[check] && !head_complete[check])
+                $display("ERROR frame_rebuild: context %0d streams before its job is complete at %0t",
+                         check, $time);
+`endif
 
     assign tx_error = 4'd0;
 

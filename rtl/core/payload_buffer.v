@@ -21,18 +21,29 @@ module payload_buffer #(
     output reg  [63:0] rd_data
 );
 
-    reg [63:0] mem [0:2047];
+    // One byte lane per block RAM in 2048 x 9 mode, so the read needs no
+    // depth multiplexer behind the block RAM output. A read of the word
+    // written in the same cycle is never made, because the rebuild reads
+    // only cells of frames whose end has passed, so no bypass is built.
     reg [63:0] rd_word;
 
-    always @(posedge clk)
-        if (wr_en)
-            mem[wr_addr] <= wr_data;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : byte_lane
+            (* ram_style = "block", no_rw_check *)
+            reg [7:0] mem [0:2047];
 
-    // Array read, then output register
-    always @(posedge clk) begin
-        if (rd_en)
-            rd_word <= mem[rd_addr];
+            always @(posedge clk)
+                if (wr_en)
+                    mem[wr_addr] <= wr_data[8*lane +: 8];
+
+            always @(posedge clk)
+                if (rd_en)
+                    rd_word[8*lane +: 8] <= mem[rd_addr];
+        end
+    endgenerate
+
+    always @(posedge clk)
         rd_data <= rd_word;
-    end
 
 endmodule

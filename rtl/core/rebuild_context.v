@@ -30,6 +30,7 @@ module rebuild_context #(
 
     output wire               read_want,
     output wire               read_more,
+    output reg                read_head,
     output wire [10:0]        read_addr,
     output wire [7:0]         read_index,
     input  wire               read_grant,
@@ -217,6 +218,17 @@ module rebuild_context #(
     wire       more_idle  = reading && read_next < read_limit;
     assign read_more = more;
     assign read_want = more && room;
+
+    // Reads of the header words go ahead of the body reads of the other
+    // contexts, because a frame waits for its header before its first word
+    localparam [7:0] HEAD_READS = DIRECTION ? 8'd7 : 8'd9;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            read_head <= 1'b0;
+        else
+            read_head <= state == S_IDLE ? job_valid
+                       : state == S_HEAD && (read_grant ? read_next + 8'd1 : read_next) < HEAD_READS;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -88,6 +88,7 @@
 `define EXRES_DENY             1
 `define EXRES_DATA             65:2
 `define EXRES_TAG              73:66
+`define EXRES_TAG_LO           66
 `define EXRES_W                74
 
 `define INDEX_PREFIX           1'b0

@@ -259,8 +259,8 @@ module rgmii_mac (
     // The 4 KB TX FIFO runs on core_clk alone and a 16-word LUT RAM FIFO
     // crosses into tx_clk, so no block RAM output is timed at tx_clk. The
     // block RAM clock-to-out alone is 5.05 ns, most of a 166 MHz period.
-    // The 16 words of the crossing FIFO are the 128 bytes that the start
-    // rule waits for. A TX reset empties both FIFOs.
+    // The start rule counts the words in the crossing FIFO. A TX reset
+    // empties both FIFOs.
     tx_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(9)) u_tx_fifo (
         .clk      (core_clk),
         .arst     (core_rst | tx_rst),

@@ -38,7 +38,10 @@ module rgmii_tx (
     localparam [1:0]  KIND_UNDERRUN = 2'd1;
     localparam [1:0]  KIND_ABORT    = 2'd2;
 
-    localparam [9:0]  START_WORDS   = 10'd16;
+    // A frame starts once four words wait, because the rebuild refills an
+    // egress faster than the line drains it and its longest pause between
+    // turns is shorter than the 320 ns that four words and the preamble last
+    localparam [9:0]  START_WORDS   = 10'd4;
     localparam [10:0] MIN_PAYLOAD   = 11'd60;
     localparam [3:0]  GAP_BYTES     = 4'd12;
 

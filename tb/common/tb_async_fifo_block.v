@@ -6,6 +6,8 @@
 
 module tb_async_fifo_block;
 
+    parameter FAST_READ = 0;
+
     localparam DEPTH_LOG2 = 9;
     localparam DEPTH      = 1 << DEPTH_LOG2;
 
@@ -52,7 +54,7 @@ module tb_async_fifo_block;
     wire                rd_active;
     wire [DEPTH_LOG2:0] rd_level;
 
-    async_fifo #(.WIDTH(72), .DEPTH_LOG2(DEPTH_LOG2), .RAM_STYLE("block")) dut (
+    async_fifo #(.WIDTH(72), .DEPTH_LOG2(DEPTH_LOG2), .RAM_STYLE("block"), .FAST_READ(FAST_READ)) dut (
         .wr_clk    (wr_clk),
         .wr_rst    (wr_rst),
         .wr_valid  (wr_valid),

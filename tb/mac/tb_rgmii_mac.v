@@ -447,7 +447,7 @@ module tb_rgmii_mac;
                 tx_stall_cycles = 4000;
                 tx_stall_at = -1;
             end else if (tx_early_at >= 0) begin
-                // Held before 16 words for longer than a frame takes to send
+                // Held before 4 words for longer than a frame takes to send
                 tx_length = 200 + $urandom % 1300;
                 tx_stall_word = tx_early_at;
                 tx_stall_cycles = 600;
@@ -603,7 +603,7 @@ module tb_rgmii_mac;
         end
     endtask
 
-    // A frame may start only when it is whole or 16 words of it are in the TX
+    // A frame may start only when it is whole or 4 words of it are in the TX
     // FIFO. The words written so far only grow, so a start seen on the wire
     // with fewer written is a start before the rule allowed it. Frames that a
     // TX reset may have removed are left out, because the frame at the head
@@ -617,9 +617,9 @@ module tb_rgmii_mac;
                 fail("TX frame started with no frame written");
             end else if (!tx_exp_droppable[slot]) begin
                 words = (tx_exp_len[slot] + 7) / 8;
-                if (tx_put_words[slot] < words && tx_put_words[slot] < 16) begin
+                if (tx_put_words[slot] < words && tx_put_words[slot] < 4) begin
                     $display("       %0d of %0d words written at the start", tx_put_words[slot], words);
-                    fail("TX started a frame before it was whole or 16 words were written");
+                    fail("TX started a frame before it was whole or 4 words were written");
                 end
             end
         end
@@ -721,9 +721,9 @@ module tb_rgmii_mac;
             wait_us(60);
         end
 
-        // TX frames held before 16 words, which must wait for them
+        // TX frames held before 4 words, which must wait for them
         for (round = 0; round < 3; round = round + 1) begin
-            tx_early_at = 1 + $urandom % 12;
+            tx_early_at = 1 + $urandom % 3;
             for (poll = 0; poll < 200 && tx_early_at >= 0; poll = poll + 1)
                 wait_us(1);
             wait_us(30);
