@@ -8,8 +8,11 @@ lodestone-mapt Border Relay: Design Review
 The architecture was reviewed before design work from the requirements and the
 plan alone. Each finding is a concrete case that the plan got wrong, with its
 fix in the plan and the test or run that must show the fix. A finding stays
-open until its named test exists and passes. The state column names the tests
-that exist and their result at commit e04ef22.
+open until its named test exists and passes. The state column of R1 to R17
+names the tests that exist and their result at commit e04ef22. R18 to R22 come
+from the review of the beat links (microarchitecture, Beat links), made on the
+documents before their RTL landed, and their state is given at commit
+894f181.
 
 2 Findings
 ==========
@@ -231,3 +234,73 @@ The findings are given in the following table.
        frame seen at the PHY model without its start.
      - covered: TX resets in mid-traffic in tb/mac (every frame sent whole or
        counted), simultaneous drops in test-mgmt
+   * - R18
+     - The beat links add cycles on every crossing and store read. Worked
+       through the upstream 66-byte case of the latency budget with four
+       access ports ending frames 40 ns apart, the fourth request reaches the
+       lookup 243 ns after its record instead of 50 ns, and the frame totals
+       1,940 ns against 1,630.6 ns, near the 2 us limit.
+     - high
+     - Serializer and deserializer take a beat in every cycle, beat 0 passes
+       through an idle serializer, the upstream request is four beats with
+       the header in bits 71:64, the exception result is one beat, the
+       crossing FIFOs read two cycles earlier where the reader registers at
+       once, the rebuild starts from job beat 0 and fetches headers ahead of
+       bodies, and a frame starts on the wire with 32 bytes waiting.
+     - Top-level case latency: every ingress port busy, each frame to an
+       idle egress, 64 and 1518 bytes, limit 2 us.
+     - open: at 894f181 the case gives a mean of 1.80 us and a worst of
+       2.10 us, 11 of 48 frames above 2 us (1.79 and 2.20 us, 8 above, at
+       ca6b4b0 before the beat links). The trie walk, the exception round
+       trip and the rebuild header fetch are the largest stages.
+   * - R19
+     - A lookup reset empties both exception FIFOs while the exception table
+       still owes results for requests it took. They cross once the FIFOs
+       are active again and pair in order with the next lookups, so every
+       later lookup takes its predecessor's exception result. A core reset
+       does the same to the lookup results.
+     - high
+     - A stale-result filter at each server output counts the requests
+       taken and discards the results owed across the reset, and each server
+       takes requests only while both FIFOs of its pair are active
+       (microarchitecture, Stale-result filter).
+     - Unit test of the filter with random resets and inactive periods. Top
+       level lookup reset in mid-traffic with exception subscribers both
+       ways.
+     - partly covered: test-stale passes and catches ten planted faults; the
+       top-level domain-reset cases are not written yet
+   * - R20
+     - A downstream result takes its address slot at the header beat. A
+       lookup reset between its header and last beat leaves the slot taken,
+       and after a few such resets a result finds no slot.
+     - medium
+     - A result cut by an inactive result FIFO or by an epoch bump gives back
+       its slot and port, and its remaining beats are consumed unstored.
+     - Admission and rebuild unit test with FIFO resets and bumps inside
+       results.
+     - covered: test-coreout batches lookupreset and epochsplit
+   * - R21
+     - Four ports can end frames in four consecutive cycles. A request
+       builder queue of fewer than four commands then drops frames as
+       lookup-lost at line rate, and a free-count rule of one message does
+       not cover the beats owed by queued commands.
+     - low
+     - Eight commands, and a request is issued only while the FIFO reports
+       at least 64 free beats (microarchitecture, Lookup request).
+     - Unit test at the free-count boundary. Four ports ending frames
+       together, with lookup_lost at zero.
+     - partly covered: test-coreout batch reqfull (64 free beats); case
+       latency ends four frames together six times per direction with the
+       accounting checked; no run of a thousand rounds
+   * - R22
+     - The cycle budget assumed at most 5.95 M packets/s, but runts pass the
+       MAC, and 46-byte IPv4 frames reach 7.58 M/s downstream. The table also
+       counted a 66-byte TX frame as 9 words and the header-store reuse over
+       eight frames instead of seven.
+     - low
+     - The budget lists the runt rate (heaviest link 51%, SRAM 54%) and the
+       corrected figures (specification, Cycle budget per interface;
+       microarchitecture, Header store).
+     - Line-rate run with 46-byte IPv4 frames on the four core ports and the
+       accounting identity.
+     - open: figures corrected, line-rate runs not made yet

@@ -508,7 +508,13 @@ lookup.
 
 The register slices at the die edges and the registered parser outputs were
 added for timing closure and bring the sum to 1,630.6 ns, 30.6 ns over the
-budget. The budget stands, and the first release does not meet it (8.3).
+budget. The beat links add to the rows above: the request builder takes 10
+cycles (7 downstream) from the record to its last beat instead of 2, the second to fourth
+request beats and the second exception request beat take one reading cycle
+each, and the second result beat and the job beats one core cycle each, while
+the read paths of the request and result FIFOs are two and one cycles shorter
+and the rebuild starts from the first job beat. The budget stands, and the
+release does not meet it (8.3).
 
 8.2 Cell size
 -------------
@@ -521,13 +527,45 @@ three 8-word cells and move an 8-word cell of its own, 32 cycles instead of
 --------------------
 
 The top-level testbench measures the latency of every expected frame from the
-last byte at the RX pins to the first preamble byte at the TX pins. At commit
-520c7ee (``make tb-top``), the short cases give a mean of 1.58 to 1.70 us and
-a worst case of 1.83 us, above the 1.6 us budget and below the 2 us limit. The
-stages that exceed the table are the lookup (42 cycles from acceptance to the
-exception request upstream, against 40) and the rebuild (39 to 45 core cycles
-from the later of frame end and lookup result to the first TX word, against
-35), and each crossing FIFO's registered output adds a cycle.
+last byte at the RX pins to the first preamble byte at the TX pins. Case
+``latency`` sends one frame on each of the eight ports at once, each to its
+own egress port, idle for 20 us, in four rounds of minimum frames and two of
+1518-byte frames. At commit 894f181 (``make tb-top-full``, case ``latency``)
+it gives a mean of 1.80 us and a worst of 2.10 us, and 11 of its 48 frames
+exceed the 2 us limit, all but one upstream. Before the beat links (commit
+ca6b4b0, same case) the mean was 1.79 us and the worst 2.20 us, with 8 frames
+above the limit. The CI cases, whose frames often wait behind earlier frames
+of their egress, give a mean of 1.65 to 1.77 us and a worst of 1.89 us.
+
+The stages of the slowest minimum frame of a round, the last of four upstream
+frames whose ends reach the core within 50 ns, are given in the following
+table, from a simulation with probes in ``relay_core`` at 894f181. They are
+the as-built budget.
+
+===================================================== ========
+Stage                                                 ns
+===================================================== ========
+RX pins to end event, first TX word to TX pins        385
+record to last request beat, behind three requests    200
+request crossing to lookup acceptance                 86
+trie walk, rule read and shifter to exception request 560
+exception request crossing, behind the other index    85
+exception table, idle SRAM                            144
+exception result crossing and source check            78
+result crossing, both beats, to the admission         57
+admission decision and job beats                      80
+rebuild: job to first word, behind three headers      390
+total                                                 2,065
+===================================================== ========
+
+The rebuild fetches nine header words upstream (seven downstream) from the
+payload buffer's one read port before its first word, so four frames that
+end together wait for each other's headers (about 36 cycles for the fourth).
+The request builder and the lookup's request side serialize the four requests
+(50 ns each), and the exception table serves both indices five SRAM words per
+lookup. These three queues, which grow with the number of frames that end
+together, and the 17-level trie walk make up the excess over the budget of
+8.1.
 
 9 Configuration Flash
 =====================

@@ -7,17 +7,18 @@ PNR_SEEDS  ?= 1 2 3 4
 PNR_PLACER ?= static
 PNR_ROUTER ?= router2
 PNR_FLAGS  := --85k --package CABGA554 --speed 7 --placer $(PNR_PLACER) --router $(PNR_ROUTER)
+FLOORPLAN  ?= syn/full/floorplan.py
 
-.PHONY: full-pnr full-report full-crossings
-FULL_TARGETS += full-pnr full-report full-crossings
+.PHONY: full-pnr full-report full-crossings full-floorplan full-resources
+FULL_TARGETS += full-resources full-floorplan full-pnr full-report full-crossings
 
 full-pnr: $(foreach seed,$(PNR_SEEDS),$(FULL_DIR)/seed$(seed)/done)
 
 # Place, route and pack one seed; the exit status is kept for the report
-$(FULL_DIR)/seed%/done: $(FULL_DIR)/relay_top.json constraints/relay_top.lpf
+$(FULL_DIR)/seed%/done: $(FULL_DIR)/relay_top.json constraints/relay_top.lpf $(FLOORPLAN)
 	@mkdir -p $(FULL_DIR)/seed$*
 	-nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(FULL_DIR)/relay_top.json \
-	    --lpf constraints/relay_top.lpf \
+	    --lpf constraints/relay_top.lpf $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --report $(FULL_DIR)/seed$*/report.json \
 	    --write $(FULL_DIR)/seed$*/routed.json \
 	    --sdf $(FULL_DIR)/seed$*/routed.sdf \
@@ -28,7 +29,7 @@ $(FULL_DIR)/seed%/done: $(FULL_DIR)/relay_top.json constraints/relay_top.lpf
 	    > $(FULL_DIR)/seed$*/pack.log 2>&1; echo $$? > $(FULL_DIR)/seed$*/ecppack.status
 	-[ -s $(FULL_DIR)/seed$*/routed.json ] && $(PYTHON) tools/placement_picture.py \
 	    $(FULL_DIR)/seed$*/routed.json $(FULL_DIR)/seed$*/placement.png \
-	    $(FULL_DIR)/seed$*/placement_legend.txt
+	    $(FULL_DIR)/seed$*/placement_legend.txt $(if $(FLOORPLAN),--regions $(FULL_DIR)/seed$*/pnr.log)
 	touch $@
 
 full-report: full-pnr
@@ -46,3 +47,52 @@ full-crossings: full-pnr
 	$(PYTHON) tools/check_crossings.py --routed $(FULL_DIR)/seed$(PNR_SEED)/routed.json \
 	    --sdf $(FULL_DIR)/seed$(PNR_SEED)/routed.sdf --synth-json $(FULL_DIR)/relay_top.json \
 	    $(CROSS_CLOCKS) --list $(FULL_DIR)/crossings.txt
+
+# -----------------------------------------------------------------------------
+# Floorplan and unit sizes
+# -----------------------------------------------------------------------------
+FLOOR_DIR  := $(FULL_DIR)/floorplan
+FLOOR_PACK := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL_DIR)/relay_top.json \
+              --lpf constraints/relay_top.lpf --no-route
+
+# The regions are checked on the packed netlist, and a second script stops
+# nextpnr before placement. Each broken copy of the floorplan must then be
+# rejected: a renamed unit, a region too small for its cells, a MAC strip that
+# misses its pins and two overlapping regions.
+FLOOR_FAULTS := \
+	rename:'s/pipe(1, "arbiter|ingress_reset")/pipe(1, "arbiters|ingress_resets")/:match no cell' \
+	small:'s/("up_ingress",      20,  22,  53, 41,/("up_ingress",      20,  22,  37, 41,/; s/("up_admission",    54,  22,/("up_admission",    38,  22,/:fill' \
+	pins:'s/("access_macs_0_1",  2,   2,  19, 46,/("access_macs_0_1",  2,   2,  19, 40,/; s/("access_macs_2_3",  2,  47,/("access_macs_2_3",  2,  41,/:outside Y' \
+	overlap:'s/("up_admission",    54,  22,/("up_admission",    45,  22,/:overlap'
+
+full-floorplan: $(FULL_DIR)/relay_top.json $(FLOORPLAN) constraints/relay_top.lpf
+	@mkdir -p $(FLOOR_DIR)
+	@printf 'raise SystemExit("floorplan: stop before placement")\n' > $(FLOOR_DIR)/stop.py
+	$(FLOOR_PACK) --pre-place $(FLOORPLAN) --pre-place $(FLOOR_DIR)/stop.py > $(FLOOR_DIR)/check.log 2>&1; \
+	    grep -q '^floorplan: stop before placement' $(FLOOR_DIR)/check.log \
+	    || { grep -vE '^Info|^$$' $(FLOOR_DIR)/check.log | tail -20; echo "full-floorplan: floorplan rejected"; exit 1; }
+	@grep '^floorplan:' $(FLOOR_DIR)/check.log | grep -v 'stop before'
+	@for fault in $(FLOOR_FAULTS); do \
+	    name=$${fault%%:*}; rest=$${fault#*:}; edit=$${rest%:*}; expect=$${rest##*:}; \
+	    sed -e "$$edit" $(FLOORPLAN) > $(FLOOR_DIR)/fault_$$name.py; \
+	    if cmp -s $(FLOORPLAN) $(FLOOR_DIR)/fault_$$name.py; then \
+	        echo "full-floorplan: fault $$name changed nothing"; exit 1; fi; \
+	    $(FLOOR_PACK) --pre-place $(FLOOR_DIR)/fault_$$name.py --pre-place $(FLOOR_DIR)/stop.py \
+	        > $(FLOOR_DIR)/fault_$$name.log 2>&1; \
+	    if grep -q '^floorplan: stop before placement' $(FLOOR_DIR)/fault_$$name.log; then \
+	        echo "full-floorplan: fault $$name was not caught"; exit 1; fi; \
+	    grep -q "$$expect" $(FLOOR_DIR)/fault_$$name.log \
+	        || { echo "full-floorplan: fault $$name failed for another reason"; \
+	             grep -vE '^Info|^$$' $(FLOOR_DIR)/fault_$$name.log | tail -5; exit 1; }; \
+	    echo "full-floorplan: fault $$name caught: $$(grep -m1 -A1 '^FloorplanError' $(FLOOR_DIR)/fault_$$name.log | tail -1 | sed 's/^ *//')"; \
+	done
+
+# Cells per unit beside the requirement's estimates; a truncated netlist must
+# be rejected
+full-resources: $(FULL_DIR)/relay_top.json
+	$(PYTHON) tools/unit_resources.py $(FULL_DIR)/relay_top.json > $(FULL_DIR)/unit_resources.txt
+	@cat $(FULL_DIR)/unit_resources.txt
+	@head -c 65536 $(FULL_DIR)/relay_top.json > $(FULL_DIR)/truncated.json
+	@if $(PYTHON) tools/unit_resources.py $(FULL_DIR)/truncated.json > $(FULL_DIR)/truncated.log 2>&1; then \
+	    echo "full-resources: truncated netlist was not caught"; exit 1; fi
+	@echo "full-resources: truncated netlist caught: $$(tail -1 $(FULL_DIR)/truncated.log | cut -c1-90)"

@@ -157,21 +157,60 @@ input valid to the grant through the open-cell multiplexer) became the limit.
 Run 9 reduced the grant to about 4.5 ns. Seed 2 gave 100.60 and 103.00 MHz for
 run 8 and 114.78 and 102.63 MHz for run 9.
 
-6 Known Issues
+6 Arbiter and Parser Rework (Beat Links)
+========================================
+
+The arbiter was reworked for timing at commit 894f181 with unchanged ports
+and cycle behaviour: the ring room after a frame end or free-scan pop is bit 9
+of one subtract of two registers against per-port limits, the eligibility of
+each port is one flop, the pick is four fixed-priority picks selected by the
+round-robin start, and the data word is selected by the one-hot grant. A
+testbench ran the new and the former arbiter side by side on random traffic
+with cuts, full rings, resets and simultaneous releases (six seeds of 400,000
+and four of 200,000 cycles) and compared every handshake each cycle and every
+field in valid cycles, with five planted faults caught. The parser now emits
+the 61-bit record and writes the header store, and the byte-mask and length
+compares are made per port ahead of the port select.
+
+The timing with a wrapper that registers every port, ``synth_ecp5 -abc9`` and
+``nextpnr-ecp5 --out-of-context --freq 133`` on seeds 1 to 4 is given in the
+following table (MHz). The arbiter runs include the payload buffer; the
+parser runs include the header store.
+
+==================================== ================================ ===============================
+Unit                                 Before                           After
+==================================== ================================ ===============================
+arbiter and payload buffer           113.78 / 114.36 / 115.92 / 114.16 144.43 / 138.31 / 136.35 / 142.07
+parser, upstream                     133.08 / 140.15 (2 seeds)        124.53 / 131.65 / 140.69 / 125.82
+parser, downstream                   116.99 / 117.44 (2 seeds)        119.08 / 116.20 / 120.06 / 116.55
+==================================== ================================ ===============================
+
+The committed target, which synthesizes the three units together without
+``-abc9``, gives the figures of the following table at commit 894f181
+(``make ooc-corein COREIN_PNR_SEED=N``, MHz).
+
+====== ========== ==========
+Seed   Up         Down
+====== ========== ==========
+1      129.25     97.55
+2      120.48     108.51
+====== ========== ==========
+
+The down run of seed 1 is limited by the arbiter grant loop (eligible, select,
+grant, continuation and round-robin start, nine LUT levels and 8 ns of
+routing), because without ``-abc9`` the whole-unit synthesis maps the grant
+differently from the arbiter run above, which had two ``keep`` attributes to
+hold its mapping. The downstream parser verdict, from the port select through
+the header checksum and length tests into the record, is the other limit.
+The payload buffer is now eight 2048 x 9 blocks with no multiplexer behind the
+block RAM.
+
+7 Known Issues
 ==============
 
-The 133 MHz target is missed by 13 to 23% depending on direction and seed.
-Reaching it needs the arbiter decision shortened further. The grant still
-takes about 4.5 ns and its select fans out to the 64-bit word multiplexer and
-the cell state. Registering the selected word a cycle later would remove the
-fan-out from the loop, but it adds a further 10 ns of latency, which would
-take the budget above 1.6 us. The eligibility flop still depends on the ring
-room subtract behind the free scan pop, and the parser still selects the IP
-end of the port before the byte mask compare.
-
-The arbiter uses two DP16KD beyond the eight of the payload buffer, one for the
-end-pointer queue and one for the release map, which gives 10 per pipeline.
-The payload buffer read port is mapped as four 512 x 36 blocks deep with a 4:1
-output multiplexer in fabric (89 LUT4), where eight 2048 x 9 blocks would need
-none. No hold analysis or routed clock-skew check beyond the nextpnr report
-was made.
+At 894f181 the 133 MHz target is met by the arbiter and payload buffer alone
+on four seeds and missed by the parser downstream (116 to 120 MHz) and by the
+committed three-unit target (97.6 to 129.3 MHz), which meets the 100 MHz clock
+on three of four runs. Synthesizing the target with ``-abc9``, as the
+full-size flow does, and keeping the grant mapping there, is the next step. No
+hold analysis or routed clock-skew check beyond the nextpnr report was made.

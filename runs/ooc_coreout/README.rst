@@ -192,7 +192,29 @@ full and three ports hold parked results, so run 17 reverted it. Run 18 met
 met 133 MHz on both seeds in both directions. Run 21 is the committed RTL, and
 its seed 2 figures are in section 2.
 
-6 Not Checked
+6 Beat Links
+============
+
+At commit 894f181 the admission takes records, request and result beats and
+sends job beats, and the rebuild assembles the job heads and the address sum.
+``make ooc-coreout`` gives the figures of the following table (MHz, target
+133).
+
+========= ========== ==========
+Direction Seed 1     Seed 2
+========= ========== ==========
+0         128.16     126.02
+1         134.37     138.22
+========= ========== ==========
+
+Upstream misses the target by 4 to 6% on two paths of about 7.9 ns: the
+rebuild's read arbiter (header-read priority and burst pick into the burst
+counter) and the admission's record input into the turn-row enable. Both meet
+the 100 MHz clock. The admission alone gave 140.9 to 151.7 MHz and the rebuild
+alone 134.1 to 143.0 MHz on three and four seeds with wrappers of their own,
+before the header-read priority was added.
+
+7 Not Checked
 =============
 
 Only seeds 1 and 2 were run. Hold time was not reported for the OOC netlist.
