@@ -22,8 +22,11 @@ packing (``--pre-place``). It maps every cell to a region by its
 hierarchical name, checks the regions against the device, the pins and the
 cells, fences the block RAMs of every unit into its region and prints the
 cells and fill of each region into the log. Only block RAMs are fenced, for
-the reason given in section 6. ``make full-pnr`` passes the script to every
-seed, and ``make full-pnr FLOORPLAN=`` places without it.
+the reason given in section 6. ``make full-pnr FLOORPLAN=syn/full/floorplan.py``
+passes the script to every seed. ``make full-pnr`` places without it, because
+on commit 894f181 the fences raised the placement estimates of core_clk and
+sram_clk but left router2 with more overused wires on all four seeds (the
+full-size run record, run 9), and ``make full-floorplan`` checks the script.
 
 2 Device and Pins
 =================

@@ -221,5 +221,11 @@ m004 run against ``check-pins`` was not caught, and m004 with a 5 s limit on
 The baselines took 1.5 s (``check-pins``), 26 s (``test-common``), 32 s
 (``test-coreout``) and 23 s (``test-mac``), and the run about 2.5 minutes.
 With ``consumed_q`` stuck at zero the TX FIFO frame count no longer falls, so a
-transmission can start before its frame is complete. ``test-mac`` does not
-catch it because its core side never stalls within a frame.
+transmission can start before its frame is complete. ``test-mac`` did not
+catch it because its core side never stalled within a frame. From commit
+4f027c1 ``test-mac`` holds frames short of the start threshold and fails on a
+start before the frame is whole or its start words are written, and its own
+fault list (``tb/mac/faults.txt``) catches ``consumed_q`` stuck at zero. The
+line of scratch row m005 no longer exists: from 4f027c1 the admission builds
+its requests from the header store, and a new draw would take its request
+builder.

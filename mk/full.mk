@@ -7,7 +7,10 @@ PNR_SEEDS  ?= 1 2 3 4
 PNR_PLACER ?= static
 PNR_ROUTER ?= router2
 PNR_FLAGS  := --85k --package CABGA554 --speed 7 --placer $(PNR_PLACER) --router $(PNR_ROUTER)
-FLOORPLAN  ?= syn/full/floorplan.py
+# The block-RAM fences raise the placement estimates but add routing
+# congestion (runs/full_size, run 9), so full-pnr places without them unless
+# FLOORPLAN names the script.
+FLOORPLAN  ?=
 
 .PHONY: full-pnr full-report full-crossings full-floorplan full-resources
 FULL_TARGETS += full-resources full-floorplan full-pnr full-report full-crossings
@@ -65,7 +68,8 @@ FLOOR_FAULTS := \
 	pins:'s/("access_macs_0_1",  2,   2,  19, 46,/("access_macs_0_1",  2,   2,  19, 40,/; s/("access_macs_2_3",  2,  47,/("access_macs_2_3",  2,  41,/:outside Y' \
 	overlap:'s/("up_admission",    54,  22,/("up_admission",    45,  22,/:overlap'
 
-full-floorplan: $(FULL_DIR)/relay_top.json $(FLOORPLAN) constraints/relay_top.lpf
+full-floorplan: FLOORPLAN = syn/full/floorplan.py
+full-floorplan: $(FULL_DIR)/relay_top.json syn/full/floorplan.py constraints/relay_top.lpf
 	@mkdir -p $(FLOOR_DIR)
 	@printf 'raise SystemExit("floorplan: stop before placement")\n' > $(FLOOR_DIR)/stop.py
 	$(FLOOR_PACK) --pre-place $(FLOORPLAN) --pre-place $(FLOOR_DIR)/stop.py > $(FLOOR_DIR)/check.log 2>&1; \

@@ -2,87 +2,101 @@
 Full-Size Place and Route
 ==========================================
 
-1 Run
-=====
+1 Runs
+======
 
-The whole design was synthesized and placed and routed at full size with real
+The whole design is synthesized and placed and routed at full size with real
 I/O on the LFE5U-85F, CABGA554, speed grade 7, with no allow-fail or
-allow-unconstrained option. The recorded run is commit dba70da, made with
-``make synth`` and ``make -j4 full-pnr PNR_SEEDS="1 2 3 4"``, which runs for
-each seed::
+allow-unconstrained option. The runs of this record are made on commit
+894f181, the first with every per-packet path in beats of at most 72 bits or
+in block RAM (records, header store, lookup requests and results, exception
+requests and results, jobs, and eight 72 x 512 block-RAM crossing FIFOs).
+``make synth`` is followed by ``make -j4 full-pnr PNR_SEEDS="1 2 3 4"``, which
+runs for each seed::
 
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router2 \
        --seed N --json build/full/relay_top.json --lpf constraints/relay_top.lpf \
-       --report ... --write ... --textcfg ...
+       [--pre-place syn/full/floorplan.py] --report ... --write ... --sdf ... --textcfg ...
 
-The four seeds ran side by side. ``placement.png`` shows the placement of
-seed 1 (from ``nextpnr-ecp5 ... --no-route --write``, drawn by
-``tools/placement_picture.py``), each tile coloured by the unit that owns most
-of its cells; ``placement_legend.txt`` gives the colours and cell counts, and
-``pnr_seed1_excerpt.txt`` holds lines of the seed 1 log.
+Run 8 is that command without the floorplan (commit 894f181 had none), with
+seed 1 run once more with ``--router2-heatmap``. Run 9 is the same netlist
+with ``--pre-place syn/full/floorplan.py`` as committed at 072c951, which
+fences the block RAMs of every unit into its region (``doc/floorplan.rst``).
+The four seeds of each run ran side by side. ``placement.png`` shows a
+placement of seed 1 of run 9 (``--no-route --write``, drawn by
+``tools/placement_picture.py --regions``, region outlines in white),
+``placement_legend.txt`` its colours, cell counts and regions,
+``heatmap_excerpt.txt`` lines of the run 8 heatmap and
+``pnr_seed1_excerpt.txt`` lines of the run 9 seed 1 log.
 
 2 Result
 ========
 
-No seed finished routing. The router2 overuse of each seed fell for about 20
-iterations and then grew again, and the runs were stopped after about 40
-minutes of routing. The overused wires per seed are given in the following
-table (from the ``overused=`` lines of each log).
+No seed of runs 7, 8 or 9 finished routing. In every seed the router2
+overuse falls for 14 to 21 iterations and then grows again, as in the runs
+before the beat links. The overused wires per seed are given in the
+following table (from the ``overused=`` lines of each log); the runs were
+stopped by hand.
 
-======= ============= ============= ============= ==========================
-Seed    Iteration 6   Lowest        Last          Last iteration reached
-======= ============= ============= ============= ==========================
-1       9,230         2,972 (16)    6,663         32
-2       8,558         1,215 (21)    5,906         46
-3       8,022         3,333 (16)    9,080         33
-4       8,248         1,079 (21)    6,650         52
-======= ============= ============= ============= ==========================
-
-A fifth run of seed 1 with ``--router2-heatmap`` named the most congested nets
-at iteration 9: the local reset of the downstream rebuild (71), the admission's
-fetch and slot selects and its result FIFO load of the downstream pipeline
-(54, 44, 38, 35), the job and frame decode of the first downstream egress
-context (up to 36), and the TX slices of access port 3. The downstream
-admission and rebuild, which sit in the centre-left of the die beside both
-lookups, are the congestion centre. No routed timing, bitstream or placement
-of a routed design exists, so the figures below are from the placer.
-
-The resources used after packing (seed 1) are given in the following table.
-
-================ ========= ========= =======
-Cell             Used      Available Share
-================ ========= ========= =======
-TRELLIS_COMB     54,593    83,640    65%
-TRELLIS_FF       42,925    83,640    51%
-TRELLIS_RAMW     1,244     10,455    11%
-DP16KD           122       208       58%
-TRELLIS_IO       189       365       51%
-IOLOGIC          88        224       39%
-SIOLOGIC         66        141       46%
-DCCA             14        56        25%
-EHXPLLL          2         4         50%
-================ ========= ========= =======
+======= ================================== ==================================
+Seed    Run 8 (no floorplan)               Run 9 (block RAMs fenced)
+        lowest (iteration) / last          lowest (iteration) / last
+======= ================================== ==================================
+1       3,140 (19) / 4,375 (26)            6,946 (15) / 8,011 (19)
+2       1,830 (18) / 4,601 (36)            4,119 (18) / 6,703 (26)
+3       2,786 (18) / 6,603 (31)            5,737 (16) / 7,881 (22)
+4       1,555 (21) / 3,568 (38)            5,238 (14) / 7,210 (23)
+======= ================================== ==================================
 
 The frequencies that nextpnr estimated after placement are given in the
-following table (MHz, from the ``Max frequency`` lines of each log). They are
-placement estimates, not routed figures.
+following table (MHz, the first ``Max frequency`` line of each clock). They
+are placement estimates, not routed figures.
 
-============== ======== ========= ========= ========= =========
-Clock          Target   Seed 1    Seed 2    Seed 3    Seed 4
-============== ======== ========= ========= ========= =========
-core_clk       100      31.12     28.26     30.55     29.03
-lookup_clk     75       63.48     80.73     74.18     61.40
-sram_clk       125      118.92    129.43    111.48    118.02
-tx_clk         125      81.69     78.06     75.55     86.68
-rx_clk lowest  125      127.60    123.26    118.98    116.04
-============== ======== ========= ========= ========= =========
+============== ======== =================================== ===================================
+Clock          Target   Run 8, seeds 1 / 2 / 3 / 4          Run 9, seeds 1 / 2 / 3 / 4
+============== ======== =================================== ===================================
+core_clk       100      62.66 / 59.84 / 61.74 / 61.14       64.75 / 66.42 / 70.64 / 68.00
+lookup_clk     75       76.91 / 82.79 / 81.39 / 76.10       80.28 / 86.87 / 87.34 / 81.67
+sram_clk       125      83.65 / 93.66 / 95.57 / 79.05       117.25 / 117.11 / 115.14 / 111.67
+tx_clk         125      91.17 / 93.63 / 118.93 / 107.11     75.96 / 72.07 / 76.79 / 78.06
+rx_clk lowest  125      118.86 / 98.22 / 113.34 / 101.99    105.76 / 105.50 / 89.46 / 123.44
+============== ======== =================================== ===================================
 
-3 Earlier Runs and Fixes
-========================
+The fenced block RAMs raise the core_clk estimate by 2 to 9 MHz and the
+sram_clk estimate by 16 to 33 MHz, but routing congestion is worse (lowest
+overuse 4,119 to 6,946 wires against 1,555 to 3,140), and tx_clk falls by 13
+to 42 MHz, because
+the TX reset synchronizers and far TX slices, which are not fenced, are pulled
+away from their MACs (a placement of the same floorplan at 4f027c1 put port
+6's TX reset synchronizer at X24/Y41, 100 tiles from the MAC it resets).
 
-The runs before this one and what followed from each are given in the
-following table. The placement estimates are nextpnr's, for core_clk,
-tx_clk, lookup_clk and sram_clk in MHz.
+The resources of 894f181 after synthesis per unit (``make full-resources``,
+LUTs counted as LUT4 + 2 x CCU2C + 6 x LUT RAM) are given in the following
+table beside the requirement's estimates.
+
+============================================== =========== ========= ======== ========
+Unit                                           Estimate    LUTs      BRAM est DP16KD
+============================================== =========== ========= ======== ========
+Gigabit MAC, FIFOs, counters                   2,000 x 8   16,267    32       32
+Header parser and field extractor              1,800 x 2   2,358     0        0
+Prefix trie engine and shifter                 6,000 x 2   11,455    72       67
+Header rebuild, checksum fix, payload buffer   3,000 x 2   9,288     16       16
+Fragment tracker                               1,200 x 2   not built 8        \-
+Exception hash and SRAM controller             2,500       2,356     4        0
+Register bus, counters, flash updater          3,000       2,670     8        3
+arbiters, admissions, crossing FIFOs, other    \-          6,878     \-       28
+total                                          45,500      51,272    140      146
+============================================== =========== ========= ======== ========
+
+After packing, 894f181 uses 54,780 TRELLIS_COMB (65%), 44,846 TRELLIS_FF
+(53%), 989 TRELLIS_RAMW (9%, from 1,244 at dba70da) and 146 DP16KD (70%).
+
+3 Runs and Fixes
+================
+
+The runs and what followed from each are given in the following table. The
+placement estimates are nextpnr's, for core_clk, tx_clk, lookup_clk and
+sram_clk in MHz.
 
 .. list-table::
    :header-rows: 1
@@ -134,33 +148,67 @@ tx_clk, lookup_clk and sram_clk in MHz.
      - the two slices per MAC stream and the ``x & -x`` lane pick raised the
        core_clk estimate from 28 to 31 MHz to 48 to 50 MHz and tx_clk from
        76 to 87 MHz to 91 to 94 MHz; lookup_clk and sram_clk fell
+   * - 7
+     - 4f027c1
+     - static placer, router2, seeds 1 to 4, stopped after 34 to 41
+       iterations
+     - overuse lowest 3,434 / 2,541 / 2,283 / 3,140 wires at iterations 13
+       to 18, then growing to 9,410 to 11,418; estimate 50.4 to 61.4 /
+       72.8 to 103.7 / 77.4 to 83.7 / 95.0 to 108.0
+     - beat links and block-RAM stores (see 1); ``tools/placed_paths.py`` on
+       a placement of seed 1 found the epoch bump of the downstream admission
+       routed through one synchronizer shared by both pipelines, the MDIO
+       inputs unregistered into the register read, the TX reset drops of the
+       MACs unregistered into the counter bank and the arbiter-to-parser
+       chain; the first three were fixed in 894f181
+   * - 8
+     - 894f181
+     - static placer, router2, seeds 1 to 4, and seed 1 again with
+       ``--router2-heatmap``, stopped after 26 to 38 iterations
+     - overuse lowest 3,140 / 1,830 / 2,786 / 1,555 wires at iterations 18
+       to 21, then growing to 3,568 to 6,603; estimate 59.8 to 62.7 /
+       91.2 to 118.9 / 76.1 to 82.8 / 79.1 to 95.6
+     - the heatmap at iteration 17 (see 4) puts the congestion in the die
+       centre, x 40 to 55 and y 40 to 50, on the register bus's read and
+       write decode, its reset and write data, the downstream rebuild's
+       return data and job beats, and the exception table
+   * - 9
+     - 894f181, floorplan of 072c951
+     - static placer, router2, seeds 1 to 4, block RAMs fenced, stopped after
+       19 to 26 iterations
+     - overuse lowest 4,119 to 6,946 wires at iterations 14 to 18, then
+       growing; estimate 64.8 to 70.6 / 72.1 to 78.1 / 80.3 to 87.3 /
+       111.7 to 117.3
+     - the fences pack the logic of each unit around its block RAM rows,
+       which helps the placement estimates and hurts routing; see 4
 
 4 Causes Still Open
 ===================
 
-The placed netlist of dba70da, read with ``tools/placed_paths.py`` (a
-distance model, not a timing sign-off), still shows two structural causes of
-the low core_clk estimate. The round-robin lane pick of the counter bank is a
-24-cell chain, because its loop over 14 lanes with a rotating pointer becomes a
-priority chain. The ingress arbiter of the downstream pipeline is placed up to
-57 rows away from the RX slices of its MACs, and 12 cells of grant logic follow
-the long route. Commit 520c7ee replaces the lane pick with an ``x & -x``
-search over the rotated requests and puts a second register slice on every MAC
-stream, one beside the MAC and one beside the pipeline. Run 6 placed it on two
-seeds; the core_clk estimate rose to 48 to 50 MHz, still half of its target,
-and routing was not completed.
+The heatmap of run 8 at iteration 17, the lowest overuse of that seed, puts
+the congestion in the die centre (tiles x 40 to 59, y 40 to 49 hold 1,774 of
+6,433 overuse units). By unit, the downstream rebuild (its return data to the
+four contexts and the job beats), the register bus (its read and write
+decode, its reset ``registers_rst``, the most congested net, and its write
+data to the configuration registers and the lookups' management ports) and
+the exception table lead. The register bus has no reason to sit in the
+centre other than its wide fan-out to both pipelines, both lookups, the
+exception table and the MACs' counters, and the downstream rebuild is the
+largest unit of its pipeline (4,618 LUTs, 3,322 FF).
 
-Routing congestion is the larger problem. The wide queues and crossing FIFOs
-of 285 to 322 bits in distributed RAM, the 306-bit descriptors and the
-322-bit jobs between admission and rebuild fill the centre of the die, where
-both pipelines and both lookups meet, while the bottom rows stay nearly empty.
-The LUT use (54,593 TRELLIS_COMB against the requirement's estimate of
-45,500 LUTs) is over budget for the same reason.
+Three directions follow from this. The register bus can be split into a
+narrow serial or staged write bus with local register copies in each unit,
+so that its decode and its wide configuration buses leave the centre, and
+its data registers can go without the reset. The rebuild can fetch its
+headers from a copy of the header store instead of the payload buffer, which
+shortens its startup and frees the return-data network. The logic fences of
+the floorplan need a placer that legalises them; with nextpnr-ecp5 0.11.1
+only the block RAMs can be fenced.
 
 5 Not Checked
 =============
 
-The routed crossing check (``make full-crossings``), the bitstream and the
-timing of the routed design could not be made, because no seed finished
-routing. Hold timing, the RGMII and SRAM pin timing against the budgets and
-seeds other than 1 to 4 were not run.
+No routed design exists, so there is no routed timing, hold analysis,
+bitstream, routed crossing check (``make full-crossings``) or picture of a
+routed placement. Seeds other than 1 to 4, the HeAP placer at full size with
+routing, and router1 on the beat-link netlist were not run.

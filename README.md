@@ -48,6 +48,7 @@ Outside CI:
 | `make model` | the two Murphi models (installs the Debian package rumur if missing) |
 | `make ooc-lookup`, `ooc-mac`, `ooc-sram`, `ooc-corein`, `ooc-coreout` | out-of-context timing of each unit |
 | `make tb-top-full` | every case in `tests/cases/` through the top-level testbench |
+| `make full-floorplan`, `make full-resources` | the floorplan checked on the packed netlist, and the resources per unit beside the requirement's estimates |
 
 `build/` may be a link to a cache folder; every stage is rebuilt from
 committed files.
@@ -61,28 +62,30 @@ lists every run record with its commit and command.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, short top-level test, synthesis and packing | all 19 targets pass in 607 s on this machine with other work running | 85a2f3f, `bash .ci/run` in a fresh clone with an empty HOME |
-| Top-level testbench, CI cases (smoke, exceptions, bad_fcs) | 95 checks, 0 failed | 520c7ee, `make tb-top` |
-| Top-level testbench, all cases | 11 of 14 cases pass in full: accounting, bad_fcs, drops, egress, exceptions, frame_sizes (64 and 1518 bytes both ways), hop_limit, no_rule, punt, rule_commit (commit under traffic), smoke | 520c7ee, `make tb-top-full` |
+| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, short top-level test, synthesis and packing | all 21 targets pass in 11 min 37 s on this machine with other work running | 072c951, `bash .ci/run` in a fresh clone with an empty HOME |
+| Top-level testbench, CI cases (smoke, exceptions, bad_fcs) | 95 checks, 0 failed | 894f181, `make tb-top` |
+| Top-level testbench, all cases | 11 of 15 cases pass in full: accounting, bad_fcs, drops, egress, exceptions, frame_sizes (64 and 1518 bytes both ways), hop_limit, no_rule, punt, rule_commit (commit under traffic), smoke; fragments, icmp_errors, mtu and latency fail (see Open) | 894f181, `make tb-top-full` |
+| Per-packet paths in beats of at most 72 bits or in block RAM | records, header store, lookup requests and results, exception requests and results, jobs; eight 72 x 512 block-RAM crossing FIFOs; TRELLIS_RAMW 1,244 down to 989 | 894f181, see `doc/microarchitecture.rst` (Beat links) and the specification (Cycle budget per interface) |
 | Exception placement, 131,072 keys per index and the 262,144-key rule-change peak, five random and two dense seeds | 0 failures; forced equal-h1 pairs 14 of 14 stashed and found; 47.6% SRAM port use at 11.9 M lookups/s (limit 70%) | 1e2ef85, `make placement-run` |
 | 256 worst-case rules (distinct top bytes, /64) | compile and fit | 1e2ef85, `make test-driver` |
-| Murphi models, update protocol and lookup pipeline | pass at 2 and 3 lookups, each under a minute; four planted variants are caught (single entry write, barrier at the SRAM only, free before the barrier, barrier on outstanding reads) | 1e2ef85, `make model` |
-| Planted faults of `tests/mutants.csv` (2 in constraints) | 6 of 6 caught | 85a2f3f, `make mutants` (first run at b33e355) |
+| Murphi models, update protocol and lookup pipeline | pass at 2 and 3 lookups, each under a minute; four planted variants are caught | 1e2ef85, `make model` |
+| Planted faults of `tests/mutants.csv` (2 in constraints) | 6 of 6 caught | 894f181, `make mutants` |
 | Out of context, lookup pipelines at 75 MHz (target 100 MHz) | up 107.7 to 115.0 MHz, down 108.7 to 110.4 MHz, four seeds | 3c0a222, see `runs/ooc_lookup/` |
-| Out of context, exception table at 125 MHz (target 166 MHz) | 172.9 to 192.7 MHz, four seeds, 2,430 LUT4 | b2c64c4, see `runs/ooc_sram/` |
-| Out of context, admission and rebuild at 100 MHz (target 133 MHz) | up 138.6 and 139.0 MHz, down 153.3 and 145.4 MHz, two seeds | b8750eb, see `runs/ooc_coreout/` |
-| Out of context, MAC RX and core clocks (targets 166 and 133 MHz) | RX 171.4 to 179.0 MHz, core 148.5 to 166.7 MHz, three seeds | 181baa6, see `runs/ooc_mac/` |
+| Out of context, exception table at 125 MHz (target 166 MHz) | 172.9 to 192.7 MHz, four seeds | b2c64c4, see `runs/ooc_sram/` |
+| Out of context, MAC at 125/125/100 MHz (targets 166/166/133 MHz) | tx_clk 169.7 to 201.7 MHz, rx_clk 169.6 to 192.7 MHz, core_clk 141.9 to 162.9 MHz, four seeds each with the static and the HeAP placer | 4f027c1 RTL, `make ooc-mac`, see `runs/ooc_mac/` |
+| Out of context, ingress arbiter and payload buffer (target 133 MHz) | 136.4 to 144.4 MHz, four seeds | 894f181 RTL, see `runs/ooc_corein/` |
 | Pins | 189 pins, every port bit placed and typed, checked against the Trellis package database | 532857c, `make check-pins` |
+| Floorplan script | regions from the pins for every unit, block RAMs fenced, four broken copies rejected | 072c951, `make full-floorplan` |
 
 ### Open
 
 | What | Figure | Commit, command |
 |---|---|---|
-| Full-size place and route, every clock met on the committed seed and one other | not met: no seed of four finished routing (router2 overuse fell to 1,079 to 3,333 wires and then grew again); nextpnr's placement estimates miss core_clk (28 to 31 MHz against 100), tx_clk (76 to 87 against 125), lookup_clk on three seeds, sram_clk on three seeds and an RX clock on three seeds; no bitstream, no routed crossing check | dba70da, `make full-pnr PNR_SEEDS="1 2 3 4"`, see `runs/full_size/` |
-| Latency, last byte in to first byte out, below 1.6 us budget (2 us limit) | CI cases: mean 1.58 to 1.70 us, worst 1.83 us; frame_sizes and accounting cases, with busy egress, up to 13.7 us and 2.14 us; no full-load run with idle egress | 520c7ee, `make tb-top` and `make tb-top-full` |
-| Out of context, ingress arbiter and parser (target 133 MHz) | 102.6 to 115.9 MHz, meets the 100 MHz clock | 4aba3cd, see `runs/ooc_corein/` |
-| Out of context, MAC TX clock (target 166 MHz) | 145.0 to 165.3 MHz, meets 125 MHz | 181baa6, see `runs/ooc_mac/` |
-| Size against the requirement's 45,500 LUT estimate | 34,575 LUT4, 4,685 CCU2C and 1,244 LUT RAMs after synthesis, 54,593 TRELLIS_COMB (65%) after packing | dba70da, `make synth` and `make pack` |
+| Full-size place and route, every clock met on the committed seed and one other | not met: no seed has finished routing. With the beat links, router2 overuse falls to 1,555 to 3,140 wires by iteration 18 to 21 and then grows again; the placement estimates miss core_clk (59.8 to 62.7 MHz against 100), tx_clk (91.2 to 118.9 against 125), sram_clk (79.1 to 95.6 against 125) and some RX clocks; lookup_clk passes. With the floorplan's block-RAM fences the core_clk estimate rises to 64.8 to 70.6 MHz, but the overuse minimum rises to 4,119 to 6,946 wires. No bitstream, routed timing or routed crossing check. | 894f181, `make synth`, `make -j4 full-pnr PNR_SEEDS="1 2 3 4"` with and without `FLOORPLAN=syn/full/floorplan.py`, see `runs/full_size/` |
+| Latency, last byte in to first byte out, 2 us limit (1.6 us budget) with idle egress | case latency (every ingress port busy): mean 1.80 us, worst 2.10 us, 11 of 48 frames above 2 us (1.79 and 2.20 us, 8 above, before the beat links at ca6b4b0); CI cases mean 1.65 to 1.77 us, worst 1.89 us | 894f181, `make tb-top-full` |
+| Out of context, arbiter, buffer and parser together (target 133 MHz) | up 129.3 and 120.5 MHz, down 97.6 and 108.5 MHz | 894f181, `make ooc-corein COREIN_PNR_SEED=1` and `=2` |
+| Out of context, admission and rebuild (target 133 MHz) | up 128.2 and 126.0 MHz, down 134.4 and 138.2 MHz | 894f181, `make ooc-coreout` |
+| Size against the requirement's 45,500 LUT estimate | 51,272 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,780 TRELLIS_COMB (65%) after packing, 146 DP16KD | 894f181, `make synth` and `make full-resources` |
 
 
 ## Known issues
@@ -91,7 +94,9 @@ Not built in this release (frames of these classes are dropped and counted
 as not_built, too_big or punted, so the accounting identity holds):
 
 - the fragment tracker (non-first fragments, tiny and overlapping first
-  fragments, hold time); case `fragments` fails;
+  fragments, hold time); case `fragments` fails. The parser's record carries
+  no fragment key yet, and a non-first fragment does not advance the header
+  store slot;
 - translation of ICMP errors with their inner headers; case `icmp_errors`
   fails;
 - IPv6 fragmentation above the link MTU and the ICMPv4
@@ -102,41 +107,52 @@ as not_built, too_big or punted, so the accounting identity holds):
 
 Measured weaknesses and open targets:
 
-- Full-size place and route does not finish: on commit dba70da no seed of
-  four finished routing, and the placement estimates miss core_clk by a factor
-  of three. The causes found so far are in `runs/full_size/`: wide
-  distributed-RAM queues and crossing FIFOs (285 to 322 bits) crowd the centre
-  of the die, and two long logic chains (the counter bank's lane pick, the
-  ingress arbiter behind a long route from its MACs) were fixed after that
-  run (520c7ee); placed at 85a2f3f, they raise the core_clk estimate to 48 to
-  50 MHz, still half of the target, and that run was not routed to the end.
-  Without a routed design there is no bitstream, no routed crossing check and
-  no routed timing.
-- Latency: the CI cases of the top-level testbench measure a mean of 1.58 to
-  1.70 us and a worst of 1.83 us from the last byte in to the first byte out,
-  above the specification's 1.6 us budget (below the 2 us limit). The largest
-  shares are the trie walk at two `lookup_clk` cycles per level (453 ns), the
-  exception lookup with its four crossings, and 39 to 45 core cycles of
-  rebuild from the later of frame end and lookup result. The parser gives its
-  descriptor only after the last word, so the lookup never overlaps the
-  reception of a long frame.
-- Size: the units are over the architecture's estimates (admission and
-  rebuild about 6,500 and 7,000 TRELLIS_COMB per pipeline against 3,000;
-  the upstream lookup 7,144 against 6,000; lookup block RAMs 67 against 60).
-  The wide LUT-RAM queues and crossing FIFOs (285 to 322 bits) are the main
-  cost and add routing congestion.
-- Out-of-context misses: the ingress arbiter and parser reach 102.6 to
-  115.9 MHz against the 133 MHz target, and the MAC `tx_clk` 145.0 to
-  165.3 MHz against 166 MHz.
+- Full-size place and route does not finish. The beat links and block-RAM
+  queues (4f027c1, 894f181) raised the core_clk placement estimate from 48 to
+  50 MHz to 60 to 63 MHz, but router2 still turns back up after about 20
+  iterations. The router heatmap of 894f181 puts the congestion in the die
+  centre on the register bus's read and write decode, reset and write data,
+  the downstream rebuild's return data and job beats, and the exception table
+  (`runs/full_size/`). The floorplan fences only block RAMs, because fencing
+  the logic kept nextpnr-ecp5 0.11.1 from legalising (static placer after 40
+  minutes, HeAP with an illegal carry cell). With the block RAMs fenced the
+  placement estimates rise (core_clk 64.8 to 70.6 MHz) but routing congestion
+  grows, so `make full-pnr` places without the floorplan unless
+  `FLOORPLAN=syn/full/floorplan.py` is given.
+- Latency: with every ingress port busy and idle egress, 11 of 48 frames of
+  case `latency` exceed the 2 us limit (worst 2.10 us, mean 1.80 us). The
+  largest stages are the 17-level trie walk (560 ns to the exception request),
+  the rebuild's header fetch through the payload buffer's one read port
+  behind the headers of the other egress contexts (up to 390 ns), the request
+  builder and lookup request side serializing four requests (200 ns for the
+  fourth), and the exception round trip (about 300 ns). The same case missed
+  the limit before the beat links (worst 2.20 us).
+- Out-of-context misses at 894f181: the arbiter, buffer and parser together
+  (97.6 to 129.3 MHz against 133; the committed target synthesizes without
+  `-abc9`, and the grant loop then maps to nine LUT levels), the downstream
+  parser verdict alone (116 to 120 MHz), and the upstream admission and
+  rebuild (126.0 and 128.2 MHz). All meet the 100 MHz clock except one
+  downstream arbiter and parser run (97.6 MHz).
+- Size: 51,272 LUTs against the requirement's 45,500; the rebuild with its
+  payload buffer (9,288 against 6,000 for two) and the units outside the
+  estimate table (arbiters, admissions, crossing FIFOs: 6,878) are the
+  difference (`make full-resources`).
+- Domain resets: the stale-result filters (design review R19) are tested at
+  unit level only; no top-level case resets a domain in mid-traffic yet, and
+  the top-level testbench cannot yet accept the frames that a reset loses.
+- No line-rate runs yet: the 46-byte IPv4 runt rate of 7.58 M/s (R22), all
+  access ports at line rate with half the subscribers on exceptions, and the
+  downstream egress saturation (R6) are computed, not measured.
 - The two lookup pipelines synchronize COMMIT each by itself, so the two
   directions can change generation one `lookup_clk` cycle apart.
-- The admission drops a frame as lookup_lost when its two-entry request
-  buffer is full; no test covers that path.
+- The admission drops a frame as lookup_lost when its request FIFO reports
+  fewer than 64 free beats or its eight-command queue is full; the unit test
+  reaches the free-count boundary, no top-level test reaches either.
 - A nonzero RFC 6052 u octet is not checked, and the rule `mode` field is
   ignored.
-- MAC test gap: a fault that lets the TX side start before its frame is in
-  the FIFO (`consumed_q` stuck at zero) was not caught by `test-mac` in a
-  scratch fault run.
+- Port counters reach the counter bank as events at most every 32 cycles per
+  MAC, so a read can lag the wire by about 3.5 us; undefined counter indices
+  0x080 to 0x0EF read zero and 0x0F0 to 0x0FF alias the 0x400 counters.
 - Driver: changing the data of an existing exception is a delete and an
   insert, so the subscriber falls back to its rule for a moment; a stashed
   key is never moved back; structured subscriber blocks whose h1 difference
@@ -148,4 +164,3 @@ Measured weaknesses and open targets:
   about 0.15 ns on an assumed clock insertion delay.
 - No netlist simulation, four-state run, coverage measurement or hold
   analysis has been made yet.
-
