@@ -144,7 +144,7 @@ sram_clk in MHz.
      - 85a2f3f (RTL of 520c7ee)
      - static placer, router2, seeds 1 and 2
      - estimate 47.9 and 49.9 / 91.2 and 93.8 / 71.9 and 70.1 / 101.7 and 104.7;
-       stopped early in routing when the session ended
+       stopped early in routing
      - the two slices per MAC stream and the ``x & -x`` lane pick raised the
        core_clk estimate from 28 to 31 MHz to 48 to 50 MHz and tx_clk from
        76 to 87 MHz to 91 to 94 MHz; lookup_clk and sram_clk fell
@@ -191,7 +191,7 @@ the congestion in the die centre (tiles x 40 to 59, y 40 to 49 hold 1,774 of
 four contexts and the job beats), the register bus (its read and write
 decode, its reset ``registers_rst``, the most congested net, and its write
 data to the configuration registers and the lookups' management ports) and
-the exception table lead. The register bus has no reason to sit in the
+the exception table come first. The register bus has no reason to sit in the
 centre other than its wide fan-out to both pipelines, both lookups, the
 exception table and the MACs' counters, and the downstream rebuild is the
 largest unit of its pipeline (4,618 LUTs, 3,322 FF).
