@@ -62,7 +62,7 @@ lists every run record with its commit and command.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, short top-level test, synthesis and packing | all 21 targets pass in 11 min 37 s on this machine with other work running | 072c951, `bash .ci/run` in a fresh clone with an empty HOME |
+| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, short top-level test, synthesis and packing | all 21 targets pass in 10 min 25 s on this machine with other work running | d2dfd89, `bash .ci/run` in a fresh clone with an empty HOME |
 | Top-level testbench, CI cases (smoke, exceptions, bad_fcs) | 95 checks, 0 failed | 894f181, `make tb-top` |
 | Top-level testbench, all cases | 11 of 15 cases pass in full: accounting, bad_fcs, drops, egress, exceptions, frame_sizes (64 and 1518 bytes both ways), hop_limit, no_rule, punt, rule_commit (commit under traffic), smoke; fragments, icmp_errors, mtu and latency fail (see Open) | 894f181, `make tb-top-full` |
 | Per-packet paths in beats of at most 72 bits or in block RAM | records, header store, lookup requests and results, exception requests and results, jobs; eight 72 x 512 block-RAM crossing FIFOs; TRELLIS_RAMW 1,244 down to 989 | 894f181, see `doc/microarchitecture.rst` (Beat links) and the specification (Cycle budget per interface) |
