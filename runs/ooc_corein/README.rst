@@ -185,9 +185,11 @@ parser, upstream                     133.08 / 140.15 (2 seeds)        124.53 / 1
 parser, downstream                   116.99 / 117.44 (2 seeds)        119.08 / 116.20 / 120.06 / 116.55
 ==================================== ================================ ===============================
 
-The committed target, which synthesizes the three units together without
-``-abc9``, gives the figures of the following table at commit 894f181
-(``make ooc-corein COREIN_PNR_SEED=N``, MHz).
+The committed target, which synthesizes the three units together, gives the
+figures of the following table at commit 894f181 (``make ooc-corein
+COREIN_PNR_SEED=N``, MHz). The same runs with ``-abc9`` written out gave the
+same figures, because ``synth_ecp5`` of Yosys 0.69 maps with ABC9 by
+default.
 
 ====== ========== ==========
 Seed   Up         Down
@@ -198,9 +200,10 @@ Seed   Up         Down
 
 The down run of seed 1 is limited by the arbiter grant loop (eligible, select,
 grant, continuation and round-robin start, nine LUT levels and 8 ns of
-routing), because without ``-abc9`` the whole-unit synthesis maps the grant
-differently from the arbiter run above, which had two ``keep`` attributes to
-hold its mapping. The downstream parser verdict, from the port select through
+routing). The whole-unit synthesis maps the grant differently from the
+arbiter run above, whose wrapper registered the arbiter's ports directly; the
+two ``keep`` attributes in the arbiter hold its mapping there but not beside
+the parser. The downstream parser verdict, from the port select through
 the header checksum and length tests into the record, is the other limit.
 The payload buffer is now eight 2048 x 9 blocks with no multiplexer behind the
 block RAM.
@@ -211,6 +214,6 @@ block RAM.
 At 894f181 the 133 MHz target is met by the arbiter and payload buffer alone
 on four seeds and missed by the parser downstream (116 to 120 MHz) and by the
 committed three-unit target (97.6 to 129.3 MHz), which meets the 100 MHz clock
-on three of four runs. Synthesizing the target with ``-abc9``, as the
-full-size flow does, and keeping the grant mapping there, is the next step. No
+on three of four runs. Holding the grant mapping in the combined netlist is
+the next step. No
 hold analysis or routed clock-skew check beyond the nextpnr report was made.

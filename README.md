@@ -128,8 +128,8 @@ Measured weaknesses and open targets:
   fourth), and the exception round trip (about 300 ns). The same case missed
   the limit before the beat links (worst 2.20 us).
 - Out-of-context misses at 894f181: the arbiter, buffer and parser together
-  (97.6 to 129.3 MHz against 133; the committed target synthesizes without
-  `-abc9`, and the grant loop then maps to nine LUT levels), the downstream
+  (97.6 to 129.3 MHz against 133; beside the parser the arbiter's grant loop
+  maps to nine LUT levels), the downstream
   parser verdict alone (116 to 120 MHz), and the upstream admission and
   rebuild (126.0 and 128.2 MHz). All meet the 100 MHz clock except one
   downstream arbiter and parser run (97.6 MHz).
