@@ -177,13 +177,13 @@ The timing with a wrapper that registers every port, ``synth_ecp5 -abc9`` and
 following table (MHz). The arbiter runs include the payload buffer; the
 parser runs include the header store.
 
-==================================== ================================ ===============================
-Unit                                 Before                           After
-==================================== ================================ ===============================
-arbiter and payload buffer           113.78 / 114.36 / 115.92 / 114.16 144.43 / 138.31 / 136.35 / 142.07
-parser, upstream                     133.08 / 140.15 (2 seeds)        124.53 / 131.65 / 140.69 / 125.82
-parser, downstream                   116.99 / 117.44 (2 seeds)        119.08 / 116.20 / 120.06 / 116.55
-==================================== ================================ ===============================
+==================================== ================================== ===================================
+Unit                                 Before                             After
+==================================== ================================== ===================================
+arbiter and payload buffer           113.78 / 114.36 / 115.92 / 114.16  144.43 / 138.31 / 136.35 / 142.07
+parser, upstream                     133.08 / 140.15 (2 seeds)          124.53 / 131.65 / 140.69 / 125.82
+parser, downstream                   116.99 / 117.44 (2 seeds)          119.08 / 116.20 / 120.06 / 116.55
+==================================== ================================== ===================================
 
 The committed target, which synthesizes the three units together, gives the
 figures of the following table at commit 894f181 (``make ooc-corein
