@@ -20,20 +20,20 @@ d1aa9e9: the register link and its clients, the fragment tracker and its use
 in the admission, the mailbox, the MTU path with the reply queue and token
 bucket, the fragmentation and upstream fragment translation of the rebuild,
 and the flash updater with the boot scheme and its tools. Their state is given
-for the working tree on d1aa9e9. The cases worked through that the design gets
-right include the fixed read latency of five cycles on every path of the
-register link, the read of word *k* + 1 at the start of word *k*, a load of
-cell 47 in 102 cycles against the 128 of the interface document, an injected
-word every four cycles, the tracker's four forwarded writes, at most four
-updates in flight behind ``upd_ready`` and one query per port, an idle entry
-freed within 163 ticks of its last use (the 8-bit stamp wraps at 256), the
-table size and split-traffic figures of the specification, and the Fragment
-header and RFC 7915 Section 5.1.1 fields. A later fragment can only wait on a
-first fragment whose record came earlier, so the waits of the ports cannot
-form a cycle. The review did not read the lookup, SRAM, MAC and parser units
-beyond the parser's punt rules, nor the top-level testbench and the driver,
-and the boot scheme was checked against neither the device documents nor a
-device.
+for the working tree on d1aa9e9, or on 8647350 where that is named. The cases
+worked through that the design gets right include the fixed read latency of
+five cycles on every path of the register link, the read of word *k* + 1 at
+the start of word *k*, a load of cell 47 in 102 cycles against the 128 of the
+interface document, an injected word every four cycles, the tracker's four
+forwarded writes, at most four updates in flight behind ``upd_ready`` and one
+query per port, an idle entry freed within 163 ticks of its last use (the
+8-bit stamp wraps at 256), the table size and split-traffic figures of the
+specification, and the Fragment header and RFC 7915 Section 5.1.1 fields. A
+later fragment can only wait on a first fragment whose record came earlier, so
+the waits of the ports cannot form a cycle. The review did not read the
+lookup, SRAM, MAC and parser units beyond the parser's punt rules, nor the
+top-level testbench and the driver, and the boot scheme was checked against
+neither the device documents nor a device.
 
 2 Findings
 ==========
@@ -365,12 +365,16 @@ The findings are given in the following table.
        Global registers).
      - test-mgmt section mtu range: writes of 1,279, 400, 0, 2,047 and 1,521
        leave the MTU, 1,280 and 1,520 are taken; planted fault mtu_range
-       (range check removed). review-mtu-split (outside CI) runs the rebuild
-       at an MTU of 400.
+       (range check removed). test-review mtuedges (CI) and review-mtu-split
+       run the rebuild at IPV6_MTU 1,280 and 1,520, the ends of the range;
+       planted fault (a result of exactly the MTU split).
      - fixed: test-mgmt passes (4,721 and 4,753 checks), mtu_range caught,
-       working tree on d1aa9e9, make test-mgmt; review-mtu-split fails on
-       the rebuild of d1aa9e9 (fragments byte for byte, 0x400 counted 0,
-       expected 8), make review-mtu-split
+       working tree on d1aa9e9, make test-mgmt. At an MTU of 400, which the
+       register now refuses, the rebuild of 8647350 sends the five fragments
+       byte for byte but counts none of the 8 extra ones (0x400 counts them
+       in two bits per frame). mtuedges passes and catches its planted
+       fault, review-mtu-split passes, working tree on 8647350, make
+       test-review review-mtu-split
    * - R24
      - A fragmentation-needed reply waits at a busy core port after its word
        4 (ICMP checksum) has left, and IPV6_MTU is written with 1,400. Word 5
@@ -414,14 +418,22 @@ The findings are given in the following table.
        reference model do, and a later fragment with DF set gets a reply that
        quotes a non-first fragment.
      - low
-     - One rule for the specification, the RTL and both models. Proposed:
-       the specification takes the rule of the RTL, because DF forbids the
-       split and the requirement answers that case with the ICMP error; the
-       case then expects too_big and joins test-coreout.
-     - review-df-fragment (outside CI): the case written from the
-       specification, beside the first mixed batch of test-coreout.
-     - open: fails on d1aa9e9 (too_big counted 3, expected 1; 0x400 counted
-       0, expected 2), make review-df-fragment
+     - DF forbids the split of a fragment as of a whole packet (RFC 7915,
+       Section 4.1), so the specification takes the rule of the RTL and
+       both models: too_big, answered with fragmentation needed. A later
+       fragment gets no reply (RFC 1812, Section 4.3.2.7), which the
+       specification and the reference model now say. The rebuild must
+       request a reply only for a fragment offset of zero.
+     - test-review dffirst (CI): a packet with DF clear split, a first
+       fragment and a whole packet with DF set dropped and answered;
+       planted fault (a fragment split whatever DF says).
+       review-df-fragment (outside CI) adds a later fragment with DF set,
+       which must get no reply.
+     - partly fixed: dffirst passes and its planted fault is caught;
+       review-df-fragment fails with one problem, a reply request that
+       quotes the later fragment (too_big counted 3, expected 1, on
+       d1aa9e9 under the former rule), working tree on 8647350, make
+       test-review review-df-fragment
    * - R27
      - A golden image packed with ``--freq 62.0`` instead of 19.4 (control
        register 0 0x4010003B against 0x40100030) passes the boot image
@@ -431,9 +443,13 @@ The findings are given in the following table.
      - check_boot_image.py compares bits 5:0 of control register 0 with the
        code ecppack writes for the frequency given (0x30 for 19.4 MHz), and
        the flash targets pass ``--freq 19.4``.
-     - review-boot-freq (outside CI): the updater routed alone, packed at 62.0
-       MHz, must be rejected.
-     - open: passes the check on d1aa9e9, make review-boot-freq
+     - test-flash-boot (CI) fault freq, and review-boot-freq: the updater
+       routed alone, packed at 62.0 MHz, must be rejected.
+     - fixed: the golden image packed at 62.0 MHz is rejected (master clock
+       code 0x3b, expected 0x30), review-boot-freq passes and
+       test-flash-boot catches fault freq beside its three other faults
+       (it passed the check on d1aa9e9), working tree on 8647350, make
+       review-boot-freq test-flash-boot
    * - R28
      - Long upstream frames with a bad FCS end on ports 0 and 3. Port 0's trim
        of 46 cells keeps the walker busy, two 90-byte frames with a bad FCS on
@@ -447,11 +463,16 @@ The findings are given in the following table.
      - No chain is kept untrimmed: one pending trim per port, a port's new
        excess linked in front of its pending one, so the walker never refuses
        a trim. A kept frame then never takes more cells than its length.
-     - review-capture-cells (outside CI): the upstream capture alone with
-       the sequence above, every kept 60-byte frame at two cells at most and
-       the largest frame kept.
-     - open: fails on d1aa9e9 (48 and 38 cells kept for 60-byte frames,
-       largest frame dropped), make review-capture-cells
+     - test-review capture_cells (CI) and review-capture-cells: the upstream
+       capture alone with the sequence above, every kept 60-byte frame at
+       two cells at most and the largest frame kept; planted fault (a trim
+       refused while two wait). test-mailbox section trim joins: two
+       excesses linked in front of a waiting trim, every cell accounted for;
+       planted fault join_forgets.
+     - fixed: both 60-byte frames kept in 2 cells and the largest frame kept
+       (48 and 38 cells and a mailbox_full drop on d1aa9e9), planted faults
+       caught, test-mailbox passes (2,767 and 3,114 checks, 8 of 8 planted
+       faults), working tree on 8647350, make test-review test-mailbox
    * - R29
      - A later fragment on port 1 waits on its first fragment on port 0,
        whose end event then brings a bad FCS and frees the entry. A first
@@ -465,14 +486,20 @@ The findings are given in the following table.
      - low
      - The follow record carries an 8-bit allocation number of the entry
        instead of the low tag bits, and the query checks it, so a freed and
-       retaken entry never answers a waiting fragment (a record takes at
-       least 8 cycles, so far fewer than 256 allocations fit in a wait). The
+       retaken entry never answers a waiting fragment (256 allocations take
+       33.8 us at the highest packet rate, a wait at most 4.5 us). The
        entry gives 8 of its 43 tag bits to the number, so records compare 35
-       bits.
-     - review-frag-recheck (outside CI): tracker and admission both ways, the
-       other key 0 to 23 cycles after the end event.
-     - open: fails on d1aa9e9 in both directions (4 of 24 delays follow the
-       other key), make review-frag-recheck
+       bits, with the upper 8 folded onto the lowest by XOR.
+     - test-review frag_recheck (CI) and review-frag-recheck: tracker and
+       admission both ways, the other key 0 to 23 cycles after the end event;
+       planted fault (every allocation numbered alike). test-frag: a
+       retaken entry, a query one stage behind the allocation it names, and
+       keys apart only in the low or the high tag bits.
+     - fixed: passes both ways (4 of 24 delays followed the other key on
+       d1aa9e9), planted fault caught both ways, test-frag passes (3 seeds,
+       about 39,000 checks each, 21 frames both ways), mutants-frag catches
+       11 of 11, working tree on 8647350, make test-review test-frag
+       mutants-frag
    * - R30
      - FLASH_ABORT comes when the flash has seen 20 bits of a block erase, in
        byte 2 of 4. The interface document (Flash updater) cuts the transfer

@@ -975,8 +975,8 @@ Bits       Field
 51:36      lookup port: upstream source port or echo identifier, downstream
            destination port or echo identifier
 52         port check (always 1 from the parser)
-60:53      flow hash; in a follow record from the tracker, the check byte (tag
-           bits 7:0) of its entry
+60:53      flow hash; in a follow record from the tracker, the allocation
+           number of its entry
 62:61      tracker action: ``TRK_NONE``, ``TRK_FIRST`` (report the decision),
            ``TRK_FOLLOW``, ``TRK_FOLLOW_FREE`` (query, and free the entry);
            zero from the parser
@@ -1129,7 +1129,7 @@ qry_valid         in    1      follow query, at most one per port outstanding
 qry_port          in    2
 qry_index         in    9
 qry_free          in    1      free the entry with a final answer
-qry_check         in    8      tag bits 7:0 of the entry the record found
+qry_check         in    8      allocation number of the entry the record found
 ans_valid         out   1      answer, six cycles after ``qry_valid``
 ans_port          out   2
 ans_pending       out   1      the first fragment is not decided yet
@@ -1169,7 +1169,9 @@ Bits       Field
 4:3        egress queue of a translated first fragment
 20:5       lookup port of the first fragment
 28:21      stamp, in ticks of 1,024 cycles
-71:29      tag
+36:29      allocation number, from a counter that advances with every entry
+           opened
+71:37      tag, hash bits 43:9 with bits 51:44 XORed onto its low eight
 ========== ====================================================================
 
 Updates and queries wait in queues of four, and the next of them, an update
@@ -1188,10 +1190,11 @@ the idle compare, which is also made in stage 2. After a reset the table is
 cleared in 512 cycles, while records pass with no entry made or found and
 ``upd_ready`` is low.
 
-A follow record carries its entry index and the check byte, and a query names
-both, so an entry freed and opened again by another key while a fragment waits
-answers ``DROP_FRAG_NO_ENTRY`` unless the two keys share the byte (1 in 256).
-Freed entries therefore need no grace time.
+A follow record carries its entry index and allocation number, and a query
+names both, so an entry freed and opened again while a fragment waits answers
+``DROP_FRAG_NO_ENTRY``. The number of an entry opened by the operation just
+ahead is compared with the counter, which that operation advances. Freed
+entries therefore need no grace time.
 
 4.12 mailbox
 ------------
@@ -1239,11 +1242,16 @@ end_trunc are clear, the frame was written whole and fewer than 16 frames are
 held. A kept frame takes the port's whole chain into the frame queue (head,
 cells, length, port), which leaves the port with an empty chain. A frame that
 is not kept leaves the chain with the port, cut back to two cells. The cells
-past the second are queued as a trim (at most two waiting, otherwise the port
-keeps the long chain), and a walker returns them to the free FIFO one per
-cycle by following the links. Released frames are walked the same way, ahead
-of trims. Translated frames therefore reuse their port's two cells and take
-nothing from the pool.
+past the second become the port's trim (first cell, count), and a walker
+returns them to the free FIFO one per cycle by following the links. Released
+frames are walked the same way, ahead of trims, and waiting trims are taken
+round robin. A port whose trim still waits when its next excess comes links
+the new excess in front of it. The last cell of the new excess gets a link to
+the first cell of the waiting trim. It is written from a register of the
+port in the first cycle without an append, and the walker leaves that trim
+until then. No trim is refused, so a port keeps at most two cells
+between frames. Translated frames therefore reuse their port's two cells and
+take nothing from the pool.
 
 A record and the first word of the same port's next frame can fall in one
 cycle. The word then sees the chain length that the record leaves.

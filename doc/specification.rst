@@ -396,12 +396,14 @@ than the 2 M x 36 part, which makes 68 SRAM signals.
 Each pipeline has a fragment tracker of 512 entries on the record path between
 its parser and its admission. The parser folds the fragment key (source,
 destination, protocol and identification) into a 52-bit hash, whose low 9 bits
-select the entry and whose other 43 bits are kept in it as a tag. A first
-fragment with the more-fragments flag set opens a pending entry as its record
-passes, and the entry holds the first fragment's lookup port. The admission
-reports the first fragment's decision when it makes it. A translated first
-fragment makes the entry valid with its egress port, and a first fragment
-dropped for a reason of its own (hop_limit, frag_icmp, frag_tiny,
+select the entry. The entry keeps the other 43 bits folded to a 35-bit tag
+(bits 51:44 XORed onto bits 16:9, which carry identification bits), and an
+8-bit allocation number from a counter that advances with every entry opened.
+A first fragment with the more-fragments flag set opens a pending entry as its
+record passes, and the entry holds the first fragment's lookup port. The
+admission reports the first fragment's decision when it makes it. A translated
+first fragment makes the entry valid with its egress port, and a first
+fragment dropped for a reason of its own (hop_limit, frag_icmp, frag_tiny,
 frag_zero_udp or a lookup drop) makes it record the drop. A first fragment
 dropped as fcs, truncated, no_egress, egress_congested, lookup_lost or too_big
 frees the entry.
@@ -435,7 +437,7 @@ first fragment whose index is held by a live entry of another key, or that
 arrives during the table clear of 512 cycles after a core reset, is handled
 without an entry, so its later fragments are dropped as frag_no_entry. Two
 live keys on one index are taken for one only when their tags agree, a chance
-of 2^-43 per lookup.
+of 2^-35 per lookup.
 
 A first fragment is tiny when it does not hold the whole L4 header (8 bytes
 for UDP and ICMP, 20 for TCP), and it is overlapping when a pending or valid
@@ -475,15 +477,23 @@ A later fragment waits only when its first fragment is still pending, which
 happens when both are in the relay at once on two ports. It waits at the head
 of its port's descriptor queue, so the frames behind it on that port wait too.
 The wait is short, because the first fragment's lookup was requested first and
-results return in request order. When the later fragment's own result
-arrives, the first fragment's result has already been taken, and the first
-fragment is decided within the next decision turns of its port. The admission
-asks the tracker for the decision once the fragment's own result is in, again
-after every pending answer, and drops the fragment as frag_no_entry after 20
-pending answers. A query and its answer take 12 ``core_clk`` cycles, so the
-wait is at least 240 cycles (2.40 us) from the fragment's own result. In
-2.40 us a port receives at most 3.6 more minimum frames, which fit in its
-descriptor queue of 8 records beside the 3 that wait for their lookups.
+results return in request order. When the later fragment's own result arrives,
+the first fragment's result has already been taken, and the first fragment is
+decided within the next decision turns of its port. The admission asks the
+tracker for the decision once the fragment's own result is in, again after
+every pending answer, and drops the fragment as frag_no_entry after 20 pending
+answers. The fragment's record takes the allocation number of its entry, and
+each query names the entry by index and number, so an entry that is freed and
+opened again by another key during the wait is not followed. The fragment is
+then dropped as frag_no_entry. A query and its answer take 12 ``core_clk``
+cycles, so the wait is at least 240 cycles (2.40 us) from the fragment's own
+result. In 2.40 us a port receives at most 3.6 more minimum frames, which fit
+in its descriptor queue of 8 records beside the 3 that wait for their lookups.
+
+An allocation number is reused only after 256 entries have been opened. At
+the highest packet rate of a pipeline (7.58 M/s, 7) that takes 33.8 us, while
+a fragment uses its number for at most 4.5 us (the record-to-decision path of
+2.1 us, 8.3, and 20 answers of 12 cycles).
 
 The hold of 8 us for a later fragment that finds no entry is not built. Held
 in the order of its port, 8 us of minimum frames is 11.9 records against a
@@ -511,12 +521,18 @@ as frag_follow.
 
 The IPv6 link MTU is IPV6_MTU (1,280 to 1,520 bytes, reset 1,500). A
 downstream packet grows by 20 bytes, or by 28 when a Fragment header is
-needed. An IPv4 fragment always gets a Fragment header, is translated
-fragment by fragment and may be split again. A packet whose IPv6 result
-exceeds the MTU is split into IPv6 fragments when DF is clear or the packet
-is already a fragment. When DF is set it is dropped as too_big and an ICMPv4
-destination unreachable, fragmentation needed, is returned to the sender with
-the MTU field set to IPV6_MTU minus 20 (RFC 7915, Section 4.4).
+needed. An IPv4 fragment always gets a Fragment header and is translated
+fragment by fragment. A packet whose IPv6 result exceeds the MTU is split
+into IPv6 fragments when DF is clear. When DF is set the split is forbidden,
+so the packet is dropped as too_big whether or not it is already a fragment
+(RFC 7915, Section 4.1). An ICMPv4 destination unreachable, fragmentation
+needed, is then returned to the sender with the MTU field set to IPV6_MTU
+minus 20. A later fragment (nonzero offset) gets no reply, because no ICMP
+error may be sent for one (RFC 1812, Section 4.3.2.7).
+
+The MTU field does not allow for the Fragment header. A fragment with DF set
+and a total length of IPV6_MTU minus 27 to IPV6_MTU minus 20 bytes is
+therefore dropped again after its sender has taken the reported MTU.
 
 The fragments follow RFC 7915, Section 4.1. Every fragment but the last
 carries C bytes of the IPv4 payload, where C is IPV6_MTU minus 48 rounded
@@ -1016,6 +1032,10 @@ Option                      Golden           Upgrade
 ``--freq`` (MHz)            19.4             19.4
 ``--compress``              yes              yes
 =========================== ================ ==================================
+
+The check takes the configuration clock from bits 5:0 of control register 0,
+where ``ecppack`` writes 0x30 for 19.4 MHz (0x3B for 62.0 MHz). An image
+packed without ``--freq`` keeps 0x00, which is also the code of 2.4 MHz.
 
 The images are read on one data line (fast read, 0x0B) because the quad mode
 would need the flash's quad-enable bit, which turns ``flash_wp_n`` into a data

@@ -10,8 +10,9 @@ FLASH_IVL    := iverilog -g2012 -Wall -Wno-timescale
 FLASH_VVP    := timeout 600 vvp -n
 
 # Boot options of the specification (Configuration Flash, Boot)
-FLASH_PACK     := ecppack --compress --spimode fast-read --freq 19.4
-FLASH_CHECK    := $(PYTHON) tools/check_boot_image.py --spimode fast-read --compressed
+FLASH_FREQ     := 19.4
+FLASH_PACK     := ecppack --compress --spimode fast-read --freq $(FLASH_FREQ)
+FLASH_CHECK    := $(PYTHON) tools/check_boot_image.py --spimode fast-read --freq $(FLASH_FREQ) --compressed
 FLASH_IMAGE    := $(PYTHON) tools/flash_image.py
 GOLDEN_BOOT    := 0x200000
 UPGRADE_BOOT   := 0x000000
@@ -83,11 +84,11 @@ test-flash:
 # -----------------------------------------------------------------------------
 # Boot image check on the updater routed alone
 # -----------------------------------------------------------------------------
-# The images of a small routed design for the same device must pass, and two
-# wrongly packed golden images (no --bootaddr, and the wrong address) must
-# be rejected. The flash image of the two must pass, and a copy without the
-# jump page must be rejected. The run also shows that USRMCLK places and
-# packs.
+# The images of a small routed design for the same device must pass, and
+# three wrongly packed golden images (no --bootaddr, the wrong address, and a
+# configuration clock of 62.0 MHz) must be rejected. The flash image of the
+# two must pass, and a copy without the jump page must be rejected. The run
+# also shows that USRMCLK places and packs.
 BOOT_DIR := $(FLASH_DIR)/boot
 BOOT_RTL := rtl/common/reset_sync.v rtl/mgmt/spi_target.v $(FLASH_RTL) tb/flash/boot_top.v
 
@@ -108,9 +109,11 @@ test-flash-boot:
 	$(FLASH_PACK) --bootaddr $(UPGRADE_BOOT) $(BOOT_DIR)/boot_top.config $(BOOT_DIR)/upgrade.bit
 	$(FLASH_PACK) $(BOOT_DIR)/boot_top.config $(BOOT_DIR)/fault_no_bootaddr.bit
 	$(FLASH_PACK) --bootaddr 0x210000 $(BOOT_DIR)/boot_top.config $(BOOT_DIR)/fault_wrong_bootaddr.bit
+	ecppack --compress --spimode fast-read --freq 62.0 --bootaddr $(GOLDEN_BOOT) \
+	    $(BOOT_DIR)/boot_top.config $(BOOT_DIR)/fault_freq.bit
 	$(FLASH_CHECK) --bootaddr $(GOLDEN_BOOT) $(BOOT_DIR)/golden.bit
 	$(FLASH_CHECK) --bootaddr $(UPGRADE_BOOT) $(BOOT_DIR)/upgrade.bit
-	@for name in no_bootaddr wrong_bootaddr; do \
+	@for name in no_bootaddr wrong_bootaddr freq; do \
 	    if $(FLASH_CHECK) --bootaddr $(GOLDEN_BOOT) $(BOOT_DIR)/fault_$$name.bit \
 	        > $(BOOT_DIR)/fault_$$name.log 2>&1; then \
 	        echo "test-flash-boot: golden image with fault $$name was not caught"; exit 1; fi; \

@@ -605,6 +605,9 @@ class Relay:
             data = ipv6_header(mapping.src, mapping.dst, next_header, len(l4), **fields) + l4
             return [self._frame(mapping.egress, ETH_IPV6, data)], {}
 
+        # RFC 1812, Section 4.3.2.7: no ICMP error for a later fragment
+        if size > config.ipv6_mtu and packet.df and not packet.first:
+            raise Drop(codes.TOO_BIG)
         if size > config.ipv6_mtu and packet.df:
             reply = self._frag_needed(port, packet)
             raise Drop(codes.TOO_BIG, [reply], {codes.ICMP4_ERRORS_SENT: 1})

@@ -5,10 +5,10 @@
 """Check that a packed image carries the boot options of the flash layout.
 
 The image is unpacked with ecpunpack. Its verbose log gives the commands
-ahead of the configuration frames (SPI mode, control register 0, compression,
-device ID), and the unpacked configuration gives the BOOTADDR word of tile
-EFB1_PICB1, which holds address bits 23:16 of the next image. Any log line
-that is not understood fails the check.
+ahead of the configuration frames (SPI mode, control register 0 with its
+master clock code, compression, device ID), and the unpacked configuration
+gives the BOOTADDR word of tile EFB1_PICB1, which holds address bits 23:16 of
+the next image. Any log line that is not understood fails the check.
 """
 
 import argparse
@@ -22,6 +22,19 @@ LFE5U_85F_IDCODE = 0x41113043
 
 # Control register 0 bit that ecppack sets with --bootaddr (multiple boot)
 MULTIBOOT_FLAG = 0x00100000
+
+# Master clock codes that ecppack ORs into control register 0 bits 5:0 for
+# each --freq value. An image packed without --freq keeps code 0x00, the same
+# as 2.4 MHz.
+MCLK_FIELD = 0x3F
+MCLK_CODES = {
+    "2.4":  0x00,
+    "4.8":  0x01,
+    "9.7":  0x20,
+    "19.4": 0x30,
+    "38.8": 0x38,
+    "62.0": 0x3B,
+}
 
 LOG_LINES = [
     ("size", re.compile(r"^bitstream size: (\d+) bits$")),
@@ -77,7 +90,7 @@ def boot_address(config_text):
     return 0 if value is None else value
 
 
-def check(bit_path, bootaddr, spimode, compressed):
+def check(bit_path, bootaddr, spimode, compressed, freq):
     errors = []
     with tempfile.TemporaryDirectory() as work:
         config_path = os.path.join(work, "unpacked.config")
@@ -106,6 +119,7 @@ def check(bit_path, bootaddr, spimode, compressed):
     control0 = int(found["control0"][0], 16)
     figures["device ID"] = f"0x{idcode:08x}"
     figures["control register 0"] = f"0x{control0:08x}"
+    figures["master clock code"] = f"0x{control0 & MCLK_FIELD:02x}"
     figures["SPI mode"] = found.get("spimode", ["(none)"])[0]
     figures["compressed"] = "yes" if "compressed" in found else "no"
     figures["next boot address"] = "(no EFB1_PICB1 tile)" if next_block is None \
@@ -115,6 +129,9 @@ def check(bit_path, bootaddr, spimode, compressed):
         errors.append(f"device ID 0x{idcode:08x} is not the LFE5U-85F (0x{LFE5U_85F_IDCODE:08x})")
     if not control0 & MULTIBOOT_FLAG:
         errors.append("multiple boot is not enabled in control register 0")
+    if freq is not None and control0 & MCLK_FIELD != MCLK_CODES[freq]:
+        errors.append(f"master clock code 0x{control0 & MCLK_FIELD:02x} in control register 0, "
+                      f"expected 0x{MCLK_CODES[freq]:02x} for {freq} MHz")
     if next_block is None:
         errors.append("tile EFB1_PICB1 missing from the unpacked configuration")
     elif next_block << 16 != bootaddr:
@@ -133,6 +150,8 @@ def main():
                         help="expected next boot address (64 KB aligned)")
     parser.add_argument("--spimode", help="expected SPI mode command")
     parser.add_argument("--compressed", action="store_true", help="image must be compressed")
+    parser.add_argument("--freq", choices=sorted(MCLK_CODES, key=float),
+                        help="expected configuration clock in MHz, as given to ecppack")
     args = parser.parse_args()
 
     if args.bootaddr & 0xFFFF or not 0 <= args.bootaddr < 1 << 24:
@@ -141,7 +160,8 @@ def main():
         print(f"{args.bit}: FAIL, no such file")
         return 1
 
-    errors, figures = check(args.bit, args.bootaddr, args.spimode, args.compressed)
+    errors, figures = check(args.bit, args.bootaddr, args.spimode, args.compressed,
+                            args.freq)
     for name, value in figures.items():
         print(f"  {name:<20} {value}")
     for error in errors:

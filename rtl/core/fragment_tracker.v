@@ -58,7 +58,9 @@ module fragment_tracker (
     // ------------------------------------------------------------------------
     // Entry format and timing
     // ------------------------------------------------------------------------
-    localparam TAG_W = 43;
+    // The entry keeps the key's 43 tag bits folded to 35 and an allocation
+    // number in place of the other eight
+    localparam TAG_W = 35;
 
     // Bit 2 marks a decided first fragment and bit 0 a frag_icmp drop among
     // them, so the classes take one LUT each.
@@ -72,8 +74,8 @@ module fragment_tracker (
     `define ENT_EGRESS 4:3
     `define ENT_PORT   20:5
     `define ENT_STAMP  28:21
-    `define ENT_TAG    71:29
-    `define ENT_CHECK  36:29
+    `define ENT_NUMBER 36:29
+    `define ENT_TAG    71:37
 
     // Stamps count ticks of 1,024 cycles, and an entry is idle after 99
     // ticks (1.004 to 1.014 ms)
@@ -99,6 +101,12 @@ module fragment_tracker (
     reg  [6:0] scrub_wait;
     reg        scrub_due;
     reg  [8:0] scrub_index;
+
+    // A follow query names its entry by index and allocation number, so an
+    // entry freed and taken again during the wait never answers it. The 256
+    // numbers last 33.8 us at the highest first-fragment rate, against a
+    // longest wait of about 4.5 us.
+    reg  [7:0] alloc_number;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -159,6 +167,11 @@ module fragment_tracker (
     wire        upd_pop   = pend_load && upd_any;
     wire        qry_pop   = pend_load && !upd_any && qry_any;
 
+    // The upper eight tag bits are folded onto the lowest by XOR rather than
+    // dropped, because the identification lies in the low bits and the
+    // addresses reach the high ones
+    wire [42:0] key_tag  = in_key[`FKEY_TAG];
+    wire [34:0] key_fold = key_tag[34:0] ^ {27'd0, key_tag[42:35]};
     wire [2:0]  s0_op    = rec_op ? OP_RECORD : pend_take ? pend_op : scr_op ? OP_SCRUB : OP_NONE;
     wire [8:0]  s0_index = rec_op ? in_key[`FKEY_INDEX] : pend_valid ? pend_index : scrub_index;
     wire [6:0]  s0_arg   = pend_arg;
@@ -318,10 +331,8 @@ module fragment_tracker (
         s1_last  <= in_key[`FKEY_LAST];
         s2_last  <= s1_last;
         s3_last  <= s2_last;
-        // A follow query names its entry by index and the low eight tag
-        // bits, so an entry freed and taken by another key during the wait
-        // is not followed. The check rides in the tag lane.
-        s1_tag   <= pend_take ? {{(TAG_W-8){1'b0}}, pend_check} : in_key[`FKEY_TAG];
+        // the allocation number of a query rides in the tag lane
+        s1_tag   <= pend_take ? {{(TAG_W-8){1'b0}}, pend_check} : key_fold;
         s2_tag   <= s1_tag;
         s3_tag   <= s2_tag;
         s1_desc  <= in_desc_data;
@@ -365,9 +376,9 @@ module fragment_tracker (
     wire        tag_now_w  = s2_tag == w_entry[`ENT_TAG];
     wire        tag_now_h1 = s2_tag == h1_entry[`ENT_TAG];
     wire        tag_now_h2 = s2_tag == h2_entry[`ENT_TAG];
-    wire        low_now_w  = s2_tag[7:0] == w_entry[`ENT_CHECK];
-    wire        low_now_h1 = s2_tag[7:0] == h1_entry[`ENT_CHECK];
-    wire        low_now_h2 = s2_tag[7:0] == h2_entry[`ENT_CHECK];
+    wire        low_now_w  = s2_tag[7:0] == w_entry[`ENT_NUMBER];
+    wire        low_now_h1 = s2_tag[7:0] == h1_entry[`ENT_NUMBER];
+    wire        low_now_h2 = s2_tag[7:0] == h2_entry[`ENT_NUMBER];
 
     always @(posedge clk) begin
         read_q3     <= read_q;
@@ -388,12 +399,12 @@ module fragment_tracker (
         tag_h2     <= tag_now_h1;
         tag_h3     <= tag_now_h2;
 
-        read_check <= s2_tag[7:0] == read_q[`ENT_CHECK];
-        low_w_new  <= s2_tag[7:0] == s3_tag[7:0];
+        read_check <= s2_tag[7:0] == read_q[`ENT_NUMBER];
+        low_w_new  <= s2_tag[7:0] == alloc_number;
         low_w_kept <= use_w  ? low_now_w  :
                       use_h1 ? low_now_h1 :
                       use_h2 ? low_now_h2 :
-                      use_h3 ? s2_tag[7:0] == h3_entry[`ENT_CHECK] : s2_tag[7:0] == read_q3[`ENT_CHECK];
+                      use_h3 ? s2_tag[7:0] == h3_entry[`ENT_NUMBER] : s2_tag[7:0] == read_q3[`ENT_NUMBER];
         low_h1     <= low_now_w;
         low_h2     <= low_now_h1;
         low_h3     <= low_now_h2;
@@ -469,6 +480,7 @@ module fragment_tracker (
                     next_entry[`ENT_EGRESS]      = 2'd0;
                     next_entry[`ENT_PORT]        = s3_desc[`PREC_LOOKUP_PORT];
                     next_entry[`ENT_STAMP]       = now;
+                    next_entry[`ENT_NUMBER]      = alloc_number;
                     next_entry[`ENT_TAG]         = s3_tag;
                     next_desc[`PREC_TRACK]       = `TRK_FIRST;
                     next_desc[`PREC_TRACK_INDEX] = s3_index;
@@ -484,7 +496,7 @@ module fragment_tracker (
                     next_desc[`PREC_LOOKUP_PORT] = entry[`ENT_PORT];
                     next_desc[`PREC_TRACK]       = s3_last ? `TRK_FOLLOW_FREE : `TRK_FOLLOW;
                     next_desc[`PREC_TRACK_INDEX] = s3_index;
-                    next_desc[`PREC_FLOW]        = s3_tag[7:0];
+                    next_desc[`PREC_FLOW]        = entry[`ENT_NUMBER];
                 end else if (match && decided) begin
                     next_en                  = 1'b1;
                     next_desc[`PREC_VERDICT] = follow_drop;
@@ -525,12 +537,15 @@ module fragment_tracker (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            w_en       <= 1'b0;
-            desc_valid <= 1'b0;
-            sum_valid  <= 1'b0;
-            end_valid  <= 1'b0;
-            ans_valid  <= 1'b0;
+            w_en         <= 1'b0;
+            desc_valid   <= 1'b0;
+            sum_valid    <= 1'b0;
+            end_valid    <= 1'b0;
+            ans_valid    <= 1'b0;
+            alloc_number <= 8'd0;
         end else begin
+            if (next_alloc)
+                alloc_number <= alloc_number + 8'd1;
             w_en       <= next_en;
             desc_valid <= s3_valid;
             sum_valid  <= s3_sum_valid;
@@ -557,5 +572,5 @@ endmodule
 `undef ENT_EGRESS
 `undef ENT_PORT
 `undef ENT_STAMP
+`undef ENT_NUMBER
 `undef ENT_TAG
-`undef ENT_CHECK

@@ -84,6 +84,7 @@ module mailbox_capture #(
     // take no cell from the pool once the chain is two cells long.
     reg [6:0] head    [0:3];
     reg [6:0] third   [0:3];
+    reg [6:0] tail    [0:3];
     reg [6:0] current [0:3];
     (* ram_style = "logic" *)
     reg [6:0] ahead   [0:3];
@@ -93,6 +94,7 @@ module mailbox_capture #(
     reg [3:0] long_chain;
     reg [3:0] sure;
     reg [3:0] icmp6;
+    reg [3:0] trim_wait;
 
     // ------------------------------------------------------------------------
     // Cell pool
@@ -121,9 +123,9 @@ module mailbox_capture #(
     wire       rec_full = desc_valid && rec_punt && !rec_keep;
 
     // A chain longer than two cells is cut back to two when the frame is not
-    // kept, unless the trim queue is full, in which case the port keeps it.
-    reg  [1:0] trim_held;
-    wire       rec_trim = desc_valid && !rec_keep && long_chain[rec_port] && trim_held != 2'd2;
+    // kept, and the cells past the second wait as the port's trim
+    wire       rec_trim   = desc_valid && !rec_keep && long_chain[rec_port];
+    wire [6:0] rec_excess = {1'b0, length[rec_port] - 6'd2};
     wire [5:0] rec_length = rec_keep ? 6'd0 : rec_trim ? 6'd2 : length[rec_port];
 
     // ------------------------------------------------------------------------
@@ -204,7 +206,7 @@ module mailbox_capture #(
     end
 
     // Append a pool cell behind the port's tail. The link is written a cycle
-    // later, before any reader can follow it.
+    // later (link write, below), before any reader can follow it.
     reg       append;
     reg [6:0] append_tail;
     reg [6:0] append_cell;
@@ -218,8 +220,6 @@ module mailbox_capture #(
     always @(posedge clk) begin
         append_tail <= current[p];
         append_cell <= pool_cell;
-        if (append)
-            link_mem[append_tail] <= append_cell;
     end
 
     // The link of a cell is read in the cycle after the port enters it, and
@@ -253,6 +253,7 @@ module mailbox_capture #(
             for (i = 0; i < 4; i = i + 1) begin
                 head[i]    <= 7'd0;
                 third[i]   <= 7'd0;
+                tail[i]    <= 7'd0;
                 current[i] <= 7'd0;
                 length[i]  <= 6'd0;
             end
@@ -290,6 +291,7 @@ module mailbox_capture #(
                 if (take) begin
                     length[p] <= cell_num[5:0] + 6'd1;
                     long_chain[p] <= cell_num >= 7'd2;
+                    tail[p] <= pool_cell;
                     case (cell_num)
                         7'd0:    head[p]   <= pool_cell;
                         7'd2:    third[p]  <= pool_cell;
@@ -340,29 +342,62 @@ module mailbox_capture #(
     // ------------------------------------------------------------------------
     // Chains to free: trimmed port chains and released frames
     // ------------------------------------------------------------------------
-    reg  [12:0] trim_mem [0:1];
-    reg         trim_wr, trim_rd;
-    reg         release_held;
+    // Each port has one waiting trim. A new excess of a port whose trim still
+    // waits is linked in front of it, so no trim is ever refused. Its last
+    // cell takes the link in a join write, and the walker leaves that trim
+    // alone until the join is written. The excess is taken at the record and
+    // applied a cycle later, which keeps the count's subtract and add apart.
+    // The port's chain cannot grow back to three cells in that cycle.
+    reg        excess_valid;
+    reg  [1:0] excess_port;
+    reg  [6:0] excess_count;
+    reg  [6:0] excess_start;
+    reg  [6:0] excess_end;
+    reg  [6:0] trim_start [0:3];
+    reg  [6:0] trim_count [0:3];
+    reg  [3:0] join_wait;
+    reg  [6:0] join_cell  [0:3];
+    reg  [6:0] join_next  [0:3];
+    reg  [1:0] trim_turn;
+    reg        release_held;
     reg  [12:0] release_chain;
 
     assign release_ready = !release_held;
 
+    // Trim to walk next, round robin from trim_turn. The choice is
+    // registered to keep it off the walker's load path, so a trim that has
+    // just become ready waits a cycle.
+    reg  [1:0] trim_pick;
+    wire [3:0] trim_ready = trim_wait & ~join_wait;
+    wire [7:0] trim_twice = {trim_ready, trim_ready} >> trim_turn;
+    wire [1:0] trim_step  = trim_twice[0] ? 2'd0 : trim_twice[1] ? 2'd1 : trim_twice[2] ? 2'd2 : 2'd3;
+
+    // Join to write when no append needs the link port, lowest port first
+    wire       join_write = join_wait != 4'd0 && !append;
+    wire [1:0] join_pick  = join_wait[0] ? 2'd0 : join_wait[1] ? 2'd1 : join_wait[2] ? 2'd2 : 2'd3;
+
     always @(posedge clk)
-        if (rec_trim)
-            trim_mem[trim_wr] <= {length[rec_port] - 6'd2, third[rec_port]};
+        if (append)
+            link_mem[append_tail] <= append_cell;
+        else if (join_write)
+            link_mem[join_cell[join_pick]] <= join_next[join_pick];
 
     // The walker pushes one cell a cycle into the free FIFO, reading the
     // next cell from the link table before the cell can be handed out again.
     // The reader takes the shared link port first.
     reg        walking;
     reg  [6:0] walk_cell;
-    reg  [5:0] walk_left;
+    reg  [6:0] walk_left;
 
-    wire       walk_load    = !walking && (release_held || trim_held != 2'd0);
-    wire       walk_release = release_held;
-    wire [12:0] walk_chain  = walk_release ? release_chain : trim_mem[trim_rd];
-    wire       walk_step    = walking && !link_req;
-    wire [6:0] link_read    = link_mem[link_req ? link_addr : walk_cell];
+    wire        walk_load    = !walking && (release_held || trim_ready[trim_pick]);
+    wire        walk_release = release_held;
+    wire        walk_trim    = walk_load && !walk_release;
+    wire [13:0] walk_chain   = walk_release ? {1'b0, release_chain}
+                                            : {trim_count[trim_pick], trim_start[trim_pick]};
+    wire        walk_step    = walking && !link_req;
+    wire [6:0]  link_read    = link_mem[link_req ? link_addr : walk_cell];
+    wire        trim_join    = excess_valid && trim_wait[excess_port]
+                               && !(walk_trim && trim_pick == excess_port);
 
     always @(posedge clk)
         if (link_req)
@@ -372,16 +407,34 @@ module mailbox_capture #(
         if (walk_step)
             free_mem[free_wr[6:0]] <= walk_cell;
 
+    always @(posedge clk) begin
+        excess_port  <= rec_port;
+        excess_count <= rec_excess;
+        excess_start <= third[rec_port];
+        excess_end   <= tail[rec_port];
+        if (excess_valid) begin
+            trim_start[excess_port] <= excess_start;
+            trim_count[excess_port] <= trim_join ? trim_count[excess_port] + excess_count
+                                                 : excess_count;
+        end
+        if (trim_join) begin
+            join_cell[excess_port] <= excess_end;
+            join_next[excess_port] <= trim_start[excess_port];
+        end
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            trim_wr       <= 1'b0;
-            trim_rd       <= 1'b0;
-            trim_held     <= 2'd0;
+            excess_valid  <= 1'b0;
+            trim_wait     <= 4'd0;
+            join_wait     <= 4'd0;
+            trim_turn     <= 2'd0;
+            trim_pick     <= 2'd0;
             release_held  <= 1'b0;
             release_chain <= 13'd0;
             walking       <= 1'b0;
             walk_cell     <= 7'd0;
-            walk_left     <= 6'd0;
+            walk_left     <= 7'd0;
             fresh         <= 8'd0;
             free_wr       <= 8'd0;
             free_rd       <= 8'd0;
@@ -398,11 +451,20 @@ module mailbox_capture #(
                 ready_cell[ready_count[0]] <= source;
                 ready_count <= ready_count + 2'd1;
             end
-            if (rec_trim)
-                trim_wr <= !trim_wr;
-            trim_held <= trim_held + {1'b0, rec_trim} - {1'b0, walk_load && !walk_release};
-            if (walk_load && !walk_release)
-                trim_rd <= !trim_rd;
+
+            // waiting trims and their joins
+            trim_pick <= trim_turn + trim_step;
+            if (walk_trim) begin
+                trim_wait[trim_pick] <= 1'b0;
+                trim_turn <= trim_pick + 2'd1;
+            end
+            excess_valid <= rec_trim;
+            if (excess_valid)
+                trim_wait[excess_port] <= 1'b1;
+            if (join_write)
+                join_wait[join_pick] <= 1'b0;
+            if (trim_join)
+                join_wait[excess_port] <= 1'b1;
 
             if (release_take && frame_cells != 6'd0) begin
                 release_held  <= 1'b1;
@@ -413,11 +475,11 @@ module mailbox_capture #(
             if (walk_load) begin
                 walking   <= 1'b1;
                 walk_cell <= walk_chain[6:0];
-                walk_left <= walk_chain[12:7];
+                walk_left <= walk_chain[13:7];
             end else if (walk_step) begin
                 walk_cell <= link_read;
-                walk_left <= walk_left - 6'd1;
-                if (walk_left == 6'd1)
+                walk_left <= walk_left - 7'd1;
+                if (walk_left == 7'd1)
                     walking <= 1'b0;
             end
 
@@ -463,6 +525,12 @@ module mailbox_capture #(
         if (!rst && desc_valid && !(end_valid && end_port == rec_port))
             $display("ERROR mailbox_capture: record of port %0d without its end event at %0t",
                      rec_port, $time);
+
+    // One join write per port at a time
+    always @(posedge clk)
+        if (!rst && trim_join && join_wait[excess_port] && !(join_write && join_pick == excess_port))
+            $display("ERROR mailbox_capture: join of port %0d while its last join waits at %0t",
+                     excess_port, $time);
 `endif
 
 endmodule

@@ -80,6 +80,8 @@ module tb_fragment_tracker;
     reg [15:0] ref_port  [0:511];
     reg [7:0]  ref_stamp [0:511];
     reg [42:0] ref_tag   [0:511];
+    reg [7:0]  ref_number [0:511];
+    reg [7:0]  ref_alloc = 8'd0;
 
     // time as the tracker sees it in stage 2 (ages) and stage 3 (stamps)
     function [7:0] now_at;
@@ -123,6 +125,12 @@ module tb_fragment_tracker;
         follow_drop = state == ST_ICMP ? `DROP_FRAG_ICMP : `DROP_FRAG_FOLLOW;
     endfunction
 
+    // the 35 tag bits an entry keeps
+    function [34:0] fold;
+        input [42:0] tag;
+        fold = tag[34:0] ^ {27'd0, tag[42:35]};
+    endfunction
+
     // record: kind, last, index, tag, lookup port and verdict
     task ref_record;
         input [1:0]  kind;
@@ -135,7 +143,7 @@ module tb_fragment_tracker;
         reg match;
         begin
             out   = desc;
-            match = ref_tag[index] == tag;
+            match = fold(ref_tag[index]) == fold(tag);
             if (kind == `FK_FIRST) begin
                 if (match && (ref_state[index] == ST_PENDING || decided_at(index, at)))
                     out[`PREC_VERDICT] = `DROP_FRAG_TINY;
@@ -145,6 +153,8 @@ module tb_fragment_tracker;
                     ref_port[index]   = desc[`PREC_LOOKUP_PORT];
                     ref_stamp[index]  = now_at(at + 1);
                     ref_tag[index]    = tag;
+                    ref_number[index] = ref_alloc;
+                    ref_alloc         = ref_alloc + 8'd1;
                     out[`PREC_TRACK]       = `TRK_FIRST;
                     out[`PREC_TRACK_INDEX] = index;
                 end
@@ -155,7 +165,7 @@ module tb_fragment_tracker;
                     out[`PREC_LOOKUP_PORT] = ref_port[index];
                     out[`PREC_TRACK]       = last ? `TRK_FOLLOW_FREE : `TRK_FOLLOW;
                     out[`PREC_TRACK_INDEX] = index;
-                    out[`PREC_FLOW]        = tag[7:0];
+                    out[`PREC_FLOW]        = ref_number[index];
                 end else if (match && decided_at(index, at)) begin
                     out[`PREC_VERDICT] = follow_drop(ref_state[index]);
                     ref_stamp[index] = now_at(at + 1);
@@ -198,7 +208,7 @@ module tb_fragment_tracker;
         reg pending, checked;
         reg [4:0] verdict;
         begin
-            checked = ref_tag[index][7:0] == check;
+            checked = ref_number[index] == check;
             pending = checked && ref_state[index] == ST_PENDING;
             verdict = `DROP_FRAG_NO_ENTRY;
             if (checked && decided_at(index, at)) begin
@@ -439,13 +449,14 @@ module tb_fragment_tracker;
         end
     endtask
 
+    // a query names its entry by index and allocation number
     task query;
         input [1:0]  port;
         input [8:0]  index;
         input        free;
-        input [42:0] tag;
+        input [7:0]  number;
         begin
-            check_value = tag[7:0];
+            check_value = number;
             cycle_in(1'b0, 2'd0, 1'b0, 9'd0, 43'd0, 0, 1'b0, 9'd0, 5'd0, 2'd0,
                      1'b1, port, index, free);
         end
@@ -501,6 +512,8 @@ module tb_fragment_tracker;
     reg [42:0] r_tag;
     reg [1:0]  r_kind;
     reg [4:0]  r_reason;
+    reg [8:0]  q_index;
+    reg [7:0]  number;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
@@ -511,6 +524,7 @@ module tb_fragment_tracker;
             ref_port[n]   = 16'd0;
             ref_stamp[n]  = 8'd0;
             ref_tag[n]    = 43'd0;
+            ref_number[n] = 8'd0;
         end
 
         // records during the clear after reset neither find nor make entries
@@ -520,6 +534,7 @@ module tb_fragment_tracker;
                  1'b0, 9'd0, 5'd0, 2'd0, 1'b0, 2'd0, 9'd0, 1'b0);
         exp_desc[(exp_desc_wr - 1) % 1024] = make_desc(`V_TRANSLATE, 16'h0101, 2'd0);
         ref_state[7] = ST_FREE;
+        ref_alloc    = ref_alloc - 8'd1;
         cycle_in(1'b1, `FK_FOLLOW, 1'b0, 9'd7, TAG_A, make_desc(`V_TRANSLATE, 16'h0101, 2'd0),
                  1'b0, 9'd0, 5'd0, 2'd0, 1'b0, 2'd0, 9'd0, 1'b0);
         rec = make_desc(`V_TRANSLATE, 16'h0101, 2'd0);
@@ -538,16 +553,17 @@ module tb_fragment_tracker;
         $display("case translate: pending, decided, followed and freed by the last fragment");
         record(`FK_FIRST, 1'b0, 9'd10, TAG_A, `V_TRANSLATE, 16'h1234);
         expect_record(`V_TRANSLATE, `TRK_FIRST, 16'h1234);
+        number = ref_number[10];
         record(`FK_FOLLOW, 1'b0, 9'd10, TAG_A, `V_TRANSLATE, 16'hFFFF);
         expect_record(`V_TRANSLATE, `TRK_FOLLOW, 16'h1234);
-        query(2'd2, 9'd10, 1'b0, TAG_A);
+        query(2'd2, 9'd10, 1'b0, number);
         expect_answer(1'b1, 5'd0, 2'd0);
         update(9'd10, `V_TRANSLATE, 2'd2);
-        query(2'd2, 9'd10, 1'b0, TAG_A);
+        query(2'd2, 9'd10, 1'b0, number);
         expect_answer(1'b0, `V_TRANSLATE, 2'd2);
         record(`FK_FOLLOW, 1'b1, 9'd10, TAG_A, `V_TRANSLATE, 16'h0000);
         expect_record(`V_TRANSLATE, `TRK_FOLLOW_FREE, 16'h1234);
-        query(2'd3, 9'd10, 1'b1, TAG_A);
+        query(2'd3, 9'd10, 1'b1, number);
         expect_answer(1'b0, `V_TRANSLATE, 2'd2);
         record(`FK_FOLLOW, 1'b0, 9'd10, TAG_A, `V_TRANSLATE, 16'h0000);
         expect_record(`DROP_FRAG_NO_ENTRY, `TRK_NONE, 16'h0000);
@@ -581,8 +597,9 @@ module tb_fragment_tracker;
         record(`FK_FOLLOW, 1'b0, 9'd30, TAG_D, `V_TRANSLATE, 16'h0000);
         expect_record(`DROP_FRAG_NO_ENTRY, `TRK_NONE, 16'h0000);
 
-        $display("case untracked drop: the entry is freed, and a query of the old key fails its check");
+        $display("case untracked drop: the entry is freed, and a query of the old entry fails its check");
         record(`FK_FIRST, 1'b0, 9'd40, TAG_A, `V_TRANSLATE, 16'h0050);
+        number = ref_number[40];
         record(`FK_FOLLOW, 1'b0, 9'd40, TAG_A, `V_TRANSLATE, 16'h0000);
         expect_record(`V_TRANSLATE, `TRK_FOLLOW, 16'h0050);
         update(9'd40, `DROP_FCS, 2'd0);
@@ -590,10 +607,19 @@ module tb_fragment_tracker;
         expect_record(`DROP_FRAG_NO_ENTRY, `TRK_NONE, 16'h0000);
         record(`FK_FIRST, 1'b0, 9'd40, TAG_B, `V_TRANSLATE, 16'h0060);
         expect_record(`V_TRANSLATE, `TRK_FIRST, 16'h0060);
-        query(2'd1, 9'd40, 1'b0, TAG_A);
+        query(2'd1, 9'd40, 1'b0, number);
         expect_answer(1'b0, `DROP_FRAG_NO_ENTRY, 2'd0);
-        query(2'd1, 9'd40, 1'b0, TAG_B);
+        query(2'd1, 9'd40, 1'b0, ref_number[40]);
         expect_answer(1'b1, 5'd0, 2'd0);
+
+        $display("case retaken entry: another key on the index with the same low tag bits");
+        record(`FK_FIRST, 1'b0, 9'd41, {35'h1111, 8'h77}, `V_TRANSLATE, 16'h0051);
+        number = ref_number[41];
+        update(9'd41, `DROP_FCS, 2'd0);
+        record(`FK_FIRST, 1'b0, 9'd41, {35'h2222, 8'h77}, `V_TRANSLATE, 16'h0052);
+        expect_record(`V_TRANSLATE, `TRK_FIRST, 16'h0052);
+        query(2'd1, 9'd41, 1'b0, number);
+        expect_answer(1'b0, `DROP_FRAG_NO_ENTRY, 2'd0);
 
         $display("case idle timeout: followed before 1 ms, no entry after");
         record(`FK_FIRST, 1'b0, 9'd50, TAG_C, `V_TRANSLATE, 16'h0070);
@@ -607,17 +633,36 @@ module tb_fragment_tracker;
 
         $display("case back to back: first and later fragment in consecutive cycles");
         record(`FK_FIRST, 1'b0, 9'd60, TAG_D, `V_TRANSLATE, 16'h0080);
+        number = ref_number[60];
         record(`FK_FOLLOW, 1'b0, 9'd60, TAG_D, `V_TRANSLATE, 16'h0000);
         record(`FK_FOLLOW, 1'b1, 9'd60, TAG_D, `V_TRANSLATE, 16'h0000);
         expect_record(`V_TRANSLATE, `TRK_FOLLOW_FREE, 16'h0080);
         cycle_in(1'b1, `FK_FIRST, 1'b0, 9'd61, TAG_A, make_desc(`V_TRANSLATE, 16'h0090, 2'd0),
                  1'b1, 9'd60, `DROP_PORT_SET, 2'd0, 1'b0, 2'd0, 9'd0, 1'b0);
-        check_value = TAG_D[7:0];
+        check_value = number;
         cycle_in(1'b1, `FK_FOLLOW, 1'b0, 9'd61, TAG_A, make_desc(`V_TRANSLATE, 16'h0000, 2'd0),
                  1'b0, 9'd0, 5'd0, 2'd0, 1'b1, 2'd0, 9'd60, 1'b1);
         idle(3);
         record(`FK_FOLLOW, 1'b0, 9'd60, TAG_D, `V_TRANSLATE, 16'h0000);
         expect_record(`DROP_FRAG_NO_ENTRY, `TRK_NONE, 16'h0000);
+
+        $display("case keys apart only in the low or only in the high tag bits");
+        record(`FK_FIRST, 1'b0, 9'd63, {35'h5, 8'h01}, `V_TRANSLATE, 16'h00B0);
+        expect_record(`V_TRANSLATE, `TRK_FIRST, 16'h00B0);
+        record(`FK_FIRST, 1'b0, 9'd63, {35'h5, 8'h02}, `V_TRANSLATE, 16'h00B1);
+        expect_record(`V_TRANSLATE, `TRK_NONE, 16'h00B1);
+        record(`FK_FIRST, 1'b0, 9'd63, {35'h400000005, 8'h01}, `V_TRANSLATE, 16'h00B2);
+        expect_record(`V_TRANSLATE, `TRK_NONE, 16'h00B2);
+
+        // The query waits in its register while the record passes, so it is
+        // one stage behind the allocation and takes its number forwarded
+        $display("case query right behind the record that opens its entry");
+        check_value = ref_alloc;
+        cycle_in(1'b0, 2'd0, 1'b0, 9'd0, 43'd0, 0, 1'b0, 9'd0, 5'd0, 2'd0,
+                 1'b1, 2'd1, 9'd62, 1'b0);
+        cycle_in(1'b1, `FK_FIRST, 1'b0, 9'd62, TAG_B, make_desc(`V_TRANSLATE, 16'h00A0, 2'd0),
+                 1'b0, 9'd0, 5'd0, 2'd0, 1'b0, 2'd0, 9'd0, 1'b0);
+        expect_answer(1'b1, 5'd0, 2'd0);
 
         // Random operations on four indices and two tags each, one input of
         // each kind at most per cycle, so forwarding is exercised on every
@@ -637,14 +682,17 @@ module tb_fragment_tracker;
                 5: r_reason = `DROP_LOOKUP_LOST;
                 default: r_reason = `V_TRANSLATE;
             endcase
-            check_value = (($random(seed) & 1) ? TAG_A : TAG_B) & 8'hFF;
+            // the number of the queried entry or of its neighbour, which the
+            // entry may hold by the time the query is taken
+            q_index = 9'd100 + ($random(seed) & 3);
+            check_value = ref_number[($random(seed) & 1) ? q_index : q_index ^ 9'd1];
             cycle_in(($random(seed) & 3) != 0, r_kind == 2'd3 ? `FK_NONE : r_kind,
                      $random(seed) & 1, r_index, r_tag,
                      make_desc(`V_TRANSLATE, $random(seed), $random(seed)),
                      upd_ready && ($random(seed) & 3) == 0, 9'd100 + ($random(seed) & 3),
                      r_reason, $random(seed),
                      ($random(seed) & 3) == 0 && q_qry_wr - q_qry_rd < 3, $random(seed),
-                     9'd100 + ($random(seed) & 3), $random(seed) & 1);
+                     q_index, $random(seed) & 1);
             if ((n % 5000) == 4999)
                 idle(($random(seed) & 1) ? 3000 : 20);
         end

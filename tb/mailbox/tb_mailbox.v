@@ -708,10 +708,34 @@ module tb_mailbox;
         end
     endtask
 
+    // Every cell is back in the pool or in a port's chain, with no trim
+    // waiting and no frame held
+    task check_cells;
+        integer total, q;
+        begin
+            total = capture[0].unit.free_held + 128 - capture[0].unit.fresh
+                  + capture[0].unit.ready_count;
+            for (q = 0; q < 4; q = q + 1)
+                total = total + capture[0].unit.length[q];
+            pass_check(total == 128, "upstream cells all accounted for");
+            total = capture[1].unit.free_held + 128 - capture[1].unit.fresh
+                  + capture[1].unit.ready_count;
+            for (q = 0; q < 4; q = q + 1)
+                total = total + capture[1].unit.length[q];
+            pass_check(total == 128, "downstream cells all accounted for");
+        end
+    endtask
+
+    // Trims linked in front of a waiting trim of the same port
+    integer joins = 0;
+    always @(posedge clk)
+        if (capture[0].unit.trim_join)
+            joins = joins + 1;
+
     // ========================================================================
     // Sequences
     // ========================================================================
-    integer i, id, n, d, p, length;
+    integer i, id, n, d, p, length, joins_before;
     reg [31:0] value;
 
     initial begin
@@ -852,9 +876,9 @@ module tb_mailbox;
         check_counters;
 
         // --------------------------------------------------------------------
-        // Four long candidates with a bad FCS end together: two chains wait
-        // for the walker and the other ports keep their long chains, which
-        // their next frames reuse
+        // Four long candidates with a bad FCS end together: the walker takes
+        // one trim and the other three wait, while the ports' next frames
+        // reuse their two cells
         section = "trim queue";
         idle_percent = 0;
         for (p = 0; p < 4; p = p + 1) begin
@@ -868,6 +892,39 @@ module tb_mailbox;
         end
         wait_quiet(20000);
         read_all(4);
+        check_counters;
+        idle_percent = 20;
+
+        // --------------------------------------------------------------------
+        // Long candidates with a bad FCS end on every port, port 3 last. The
+        // walker takes the trims of ports 0 to 2 first, and the excess of
+        // port 3's next two candidates is linked in front of its waiting
+        // trim. Every port is then back to two cells at most, and a 60-byte
+        // frame is kept in two cells.
+        section = "trim joins";
+        idle_percent = 0;
+        joins_before = joins;
+        for (p = 0; p < 4; p = p + 1) begin
+            make_frame(0, p, 0, 1534, 1'b1, 1'b0, id);
+            queue_frame(id);
+        end
+        make_frame(0, 3, 0, 100, 1'b1, 1'b0, id);
+        queue_frame(id);
+        make_frame(0, 3, 0, 140, 1'b1, 1'b0, id);
+        queue_frame(id);
+        wait_quiet(20000);
+        idle(100);
+        $display("trims joined in front of a waiting trim: %0d", joins - joins_before);
+        pass_check(joins - joins_before == 2, "two trims joined");
+        for (p = 0; p < 4; p = p + 1)
+            pass_check(capture[0].unit.length[p] <= 2, "port chain of two cells at most");
+        check_cells;
+        make_frame(0, 3, 0, 60, 1'b0, 1'b0, id);
+        queue_frame(id);
+        wait_quiet(20000);
+        reg_rd(MB_STATUS, value);
+        pass_check(value[0] && capture[0].unit.frame_cells == 6'd2, "60-byte frame kept in two cells");
+        read_all(1);
         check_counters;
         idle_percent = 20;
 
@@ -982,16 +1039,8 @@ module tb_mailbox;
         $display("longest cell load %0d cycles", load_longest);
         pass_check(load_longest <= 128, "cell loads within 128 cycles");
 
-        // every cell is back in the pool or in a port's chain
         idle(200);
-        n = capture[0].unit.free_held + 128 - capture[0].unit.fresh + capture[0].unit.ready_count;
-        for (p = 0; p < 4; p = p + 1)
-            n = n + capture[0].unit.length[p];
-        pass_check(n == 128, "upstream cells all accounted for");
-        n = capture[1].unit.free_held + 128 - capture[1].unit.fresh + capture[1].unit.ready_count;
-        for (p = 0; p < 4; p = p + 1)
-            n = n + capture[1].unit.length[p];
-        pass_check(n == 128, "downstream cells all accounted for");
+        check_cells;
         $display("RESULT %0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -2,7 +2,7 @@
 # =============================================================================
 # gen_rebuild_cases.py : directed downstream rebuild cases
 # =============================================================================
-"""Vectors of one directed downstream batch for the coreout testbench."""
+"""Vectors of directed downstream batches for the coreout testbench."""
 
 import argparse
 import json
@@ -15,44 +15,83 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import gen_vectors as gv  # noqa: E402
 from frames import DOWN, TCP, UDP  # noqa: E402
 
+TOO_BIG = gv.DROP["too_big"]
+BIG = ("drop", TOO_BIG, "rebuild")
 
-def directed(case, rng):
-    # fragments with DF set over the MTU, which the specification splits,
-    # beside a whole packet with DF set
+# The checker asks a reply of every frame expected as too_big, so a too_big
+# frame that must not be answered is given this reason after the counters
+# are taken. A reply that quotes it is then an unknown quote.
+SILENT = "too_big without reply"
+
+
+def df_fragments(case, rng):
+    # DF set forbids the split of a fragment as of a whole packet, and only
+    # a first fragment or a whole packet is answered. DF clear splits.
+    b = gv.Batch(case, DOWN, rng, mtu=1280)
+    b.add(0, proto=UDP, size=1514, df=0, expect=("tx", 0))
+    b.add(1, proto=UDP, size=1514, frag=1, df=1, expect=BIG)
     if case == "dffragment":
-        b = gv.Batch(case, DOWN, rng, mtu=1280)
-        b.add(1, proto=UDP, size=1514, frag=1, df=1, expect=("tx", 1))
-        b.add(2, proto=TCP, size=1514, frag=1, df=1, offset=185, more=False, expect=("tx", 2))
-        b.add(3, proto=UDP, size=1514, df=1)
-        return b
-    # an MTU below the register range, five fragments per 1,514-byte frame
-    b = gv.Batch(case, DOWN, rng, mtu=400)
-    b.add(0, proto=UDP, size=1514, df=0)
-    b.add(1, proto=TCP, size=1514, df=0)
-    b.add(3, proto=UDP, size=1514, df=1)
-    return b
+        b.add(2, proto=TCP, size=1514, frag=1, df=1, offset=185, more=False, expect=BIG)
+    b.add(3, proto=UDP, size=1514, df=1, expect=BIG)
+    expected = b.expected()
+    replies = 0
+    for frame in expected["frames"]:
+        later = int(frame["frame"][40:44], 16) & 0x1FFF
+        if frame["expect"] == BIG and later:
+            frame["expect"] = ("drop", SILENT, "rebuild")
+        else:
+            replies += frame["expect"] == BIG
+    expected["counters"].pop(0x402, None)
+    if replies // 2:
+        expected["counters"][0x402] = replies // 2
+    return [(b, expected)]
+
+
+def mtu_edges(rng):
+    # the ends of the IPV6_MTU range: the largest packet the MACs take
+    # leaves in two fragments, a result of exactly the MTU is not split, and
+    # one byte more is split or, with DF set, too_big
+    low = gv.Batch("mtu1280", DOWN, rng, mtu=1280)
+    low.add(0, proto=UDP, size=1534, df=0, expect=("tx", 0))
+    low.add(1, proto=TCP, size=1534, df=0, expect=("tx", 1))
+    low.add(2, proto=UDP, size=1274, df=1, expect=("tx", 2))
+    low.add(3, proto=TCP, size=1275, df=1, expect=BIG)
+    low.add(3, proto=UDP, size=1275, df=0, expect=("tx", 3))
+    high = gv.Batch("mtu1520", DOWN, rng, mtu=1520)
+    high.add(0, proto=UDP, size=1514, df=1, expect=("tx", 0))
+    high.add(1, proto=TCP, size=1515, df=0, expect=("tx", 1))
+    high.add(2, proto=UDP, size=1534, df=0, expect=("tx", 2))
+    high.add(3, proto=TCP, size=1515, df=1, expect=BIG)
+    for b, pieces in ((low, (2, 2, 1, 0, 2)), (high, (1, 2, 2, 0))):
+        counts = [len(f["outputs"]) for f in b.frames]
+        if counts != list(pieces):
+            raise AssertionError("%s: frames leave in %s pieces, expected %s"
+                                 % (b.name, counts, list(pieces)))
+    return [(low, low.expected()), (high, high.expected())]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", choices=("dffragment", "mtu400"), required=True)
+    parser.add_argument("--case", choices=("dffragment", "dffirst", "mtuedges"), required=True)
     parser.add_argument("--vectors", required=True)
     parser.add_argument("--expected", required=True)
     args = parser.parse_args()
 
     # the checker needs an out-of-order release, which the mixed batch gives
     mixed = gv.scenarios(DOWN, 1)[0]
-    batches = [mixed, directed(args.case, random.Random(7))]
+    rng = random.Random(7)
+    directed = mtu_edges(rng) if args.case == "mtuedges" else df_fragments(args.case, rng)
+    batches = [(mixed, mixed.expected())] + directed
     with open(args.vectors, "w") as out:
         out.write("M")
         for q in range(4):
             out.write(" %s %s" % (gv.OWN_MAC[q].hex(), gv.NEXT_HOP[q].hex()))
         out.write("\n")
-        for b in batches:
+        for b, _ in batches:
             b.write(out)
         out.write("X\n")
     with open(args.expected, "w") as out:
-        json.dump(dict(direction=DOWN, batches=[b.expected() for b in batches]), out)
+        json.dump(dict(direction=DOWN, batches=[e for _, e in batches]), out)
 
 
 if __name__ == "__main__":

@@ -197,3 +197,26 @@ def test_small_mtu(config):
     result = Relay(config).process(4, big_udp(config, 1400, df=False))
     sizes = [len(frame) - 14 for _, frame in result.frames]
     assert max(sizes) <= 1280 and len(sizes) == 2
+
+
+def test_too_big_fragments_with_df(config):
+    config.ipv6_mtu = 1280
+    relay = Relay(config)
+    segment = udp(53, 1232, fill(2400), REMOTE4, CE4, 4)
+    first = down_frame(config, segment[:1240], PROTO_UDP, df=True, mf=True, ident=IDENT)
+    small = down_frame(config, segment[:1200 - 56], PROTO_UDP, df=True, mf=True, ident=IDENT + 1)
+    later = down_frame(config, segment[1200 - 56:2400], PROTO_UDP, df=True, mf=False,
+                       offset=(1200 - 56) // 8, ident=IDENT + 1)
+
+    # a first fragment with DF set is not split, and is answered
+    one = relay.process(4, first)
+    assert one.verdict == codes.TOO_BIG
+    assert one.counters[codes.ICMP4_ERRORS_SENT] == 1
+    [(port, reply)] = one.frames
+    assert port == 4 and split4(reply)[2][8:] == first[14:14 + 28]
+
+    # a later fragment with DF set is dropped without a reply
+    assert relay.process(4, small).verdict == codes.TRANSLATE
+    two = relay.process(4, later)
+    assert two.verdict == codes.TOO_BIG
+    assert two.frames == [] and codes.ICMP4_ERRORS_SENT not in two.counters
