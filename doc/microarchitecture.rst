@@ -572,8 +572,9 @@ downstream, 6 and 7 upstream) and the inner peer address in or out of the
 DMR format with its sum (word 7 downstream, words 9 and 10 upstream).
 Upstream it also sums the inner IPv4 header checksum per context as the
 fields pass (words 7, 8, 10 and 13), and the address fold takes the inner
-addresses (words 8 to 12) in place of the outer ones. Downstream, the head assembly also sums the destination half
-of the job addresses, the inner source (``job_dst_sum``).
+addresses (words 8 to 12) in place of the outer ones. Downstream, the head
+assembly also sums the destination half of the job addresses, the inner
+source, for the error sums below.
 
 The context sends the error's own headers as extra words between two header
 phases, in place of a Fragment header word, without advancing the phase:
@@ -600,7 +601,7 @@ input words read         to byte 1,254 (1,246) at     all
 header words awaited     10                           15 (16)
 words taking a new       input words - 1              input words - 8 (- 9)
 input word
-checksum steps           22                           15
+checksum steps           11                           11
 checksums                inner L4; ICMPv6 with its    outer IPv4 header; inner L4;
                          pseudo-header                ICMPv4
 ======================== ============================ ==============================
@@ -610,11 +611,27 @@ header bytes at its start, and the new header fields. An inner TCP, UDP or echo 
 keeps the sum of its segment and pseudo-header, so the edit changes the
 message sum by the difference of the two pseudo-headers only, and the inner
 IPv4 header with its own checksum sums to zero, which removes every term
-that would wait for another checksum. The error terms are selected by a
-one-hot step (``step_hot``), which maps to AND-OR rather than to a wide
-multiplexer. The inner L4 fields are edited only
+that would wait for another checksum. The inner L4 fields are edited only
 when the job is not a later inner fragment and, for TCP, when the quote holds
 the checksum (18 bytes, ``size_short_tcp``).
+
+The terms that come from the header words and the job are summed once on the
+return path rather than in every context. Each header word of an error is
+followed for three cycles, until the values worked out from it are in
+(embedded address sum and MTU downstream, mapped fields and inner source
+upstream), and then gives up to four terms to each of two sums of its
+context: the inner L4 sum and the message sum (ICMPv6 downstream, ICMPv4
+upstream). The sum of each word goes to the context's checksum adders in
+``S_HEAD`` or in the first two steps of ``S_STREAM``, in which an error has
+no terms of its own. The message sum holds the terms of an unedited inner L4
+header. An edit changes the message by the new inner checksum less the old
+one and by the new echo type less the old, so the context adds the
+complement of its folded inner L4 sum, the complemented old check word and,
+for an echo, the type term, in steps 5 to 7 when it edits the inner L4
+header. Downstream the payload length term is added in step 3, and
+``calc_done`` is set at step 10. The first beat of a job flushes the words
+of its context from this path, because the words of a dropped frame can
+still be on their way when the next job starts.
 
 4.5.5 Checksum steps
 ~~~~~~~~~~~~~~~~~~~~
@@ -654,9 +671,47 @@ the zero-checksum UDP case and the others from the captured check word
 itself, because the registered ``udp_zero`` would come a cycle too late. The
 words of the old-address fold land in the upstream L4 sum as a third operand
 beside the step's term, and all of them arrive in ``S_HEAD``. An ICMP error
-takes 15 or 22 steps (4.5.4) and still sums in ``S_STREAM`` alone. In
-simulation, ``frame_rebuild`` reports a context that sums before its job and
-address sum are complete, or that takes a fold word outside ``S_HEAD``.
+takes the sums of its header words in ``S_HEAD`` (4.5.4) and runs its own
+steps in ``S_STREAM`` alone. In simulation, ``frame_rebuild`` reports a
+context that sums before its job and address sum are complete, that takes a
+fold word outside ``S_HEAD``, or that takes an error sum after its second
+step in ``S_STREAM``.
+
+4.5.6 Header field loads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The work on a returned header word that is the same for every context is
+done once on the shared return path. The copy of the return register of each
+context carries, beside the word, the field loads decoded from the tag (word
+index, and the class, error and fragment bits of the context that reads the
+word). A context loads its header registers from its copy of the word, or
+from a field worked out on the path: the L4 checksum (``field_check``), the
+hop limit or TTL less one (``field_hop``), the echo flags (``field_echo``)
+and the inner payload length (``field_payload``). The loads are given in the
+following table, with the words of an error in parentheses.
+
+============= ================ ================ ===================================
+Load          Downstream word  Upstream word    Fields
+============= ================ ================ ===================================
+class         1                1                traffic class or type of service
+hop           2                2                hop limit or TTL, DF; downstream
+                                                also identification, M flag and
+                                                offset
+old address   3 and 4          none             old IPv4 source and destination
+type          4 (7)            6 (12, 13)       echo request and echo flags
+check         4 to 6 (8, 9)    7 to 9 (13 to    L4 checksum
+                               15)
+inner A       5                7                inner class; downstream also
+                                                identification, payload length
+inner B       6                8                inner hop limit or TTL; downstream
+                                                M flag and offset, upstream
+                                                payload length
+inner C       7                13               downstream inner peer address;
+                                                upstream M flag, offset and
+                                                identification
+fragment      none             7                identification and flags of an
+                                                upstream fragment
+============= ================ ================ ===================================
 
 4.6 lookup_pipeline
 -------------------

@@ -352,24 +352,102 @@ module frame_rebuild #(
         ret_error   <= job_error[tag_context[2]];
     end
 
+    // ------------------------------------------------------------------------
+    // Header field loads, decoded once from the tag for the context it names
+    // ------------------------------------------------------------------------
+    localparam LOAD_CLASS    = 0;
+    localparam LOAD_HOP      = 1;
+    localparam LOAD_OLD_HIGH = 2;
+    localparam LOAD_OLD_LOW  = 3;
+    localparam LOAD_TYPE     = 4;
+    localparam LOAD_CHECK    = 5;
+    localparam LOAD_INNER_A  = 6;
+    localparam LOAD_INNER_B  = 7;
+    localparam LOAD_INNER_C  = 8;
+    localparam LOAD_FRAGMENT = 9;
+
+    wire [3:0] job_class [0:3];
+    wire [7:0] load_index   = tag_index[2];
+    wire [3:0] load_class   = job_class[tag_context[2]];
+    wire       load_error   = load_class[3];
+    wire       load_tcp     = load_class[2];
+    wire       load_udp     = load_class[1];
+    wire       load_icmp    = load_class[0];
+    wire       load_frag    = job_frag[tag_context[2]];
+    wire       load_up_frag = !DIRECTION && load_frag && !load_error;
+
+    // check_next picks the L4 checksum from bits 63:48, 47:32, 31:16 or 15:0
+    reg  [9:0]  load_next;
+    reg  [3:0]  check_next;
+
+    always @* begin
+        load_next  = 10'd0;
+        check_next = 4'd0;
+        if (DIRECTION) begin
+            load_next[LOAD_CLASS]    = load_index == 8'd1;
+            load_next[LOAD_HOP]      = load_index == 8'd2;
+            load_next[LOAD_OLD_HIGH] = load_index == 8'd3;
+            load_next[LOAD_OLD_LOW]  = load_index == 8'd4;
+            load_next[LOAD_TYPE]     = load_index == (load_error ? 8'd7 : 8'd4);
+            load_next[LOAD_INNER_A]  = load_index == 8'd5;
+            load_next[LOAD_INNER_B]  = load_index == 8'd6;
+            load_next[LOAD_INNER_C]  = load_index == 8'd7;
+            if (load_error)
+                check_next = {load_index == 8'd8 && load_icmp, 1'b0,
+                              load_index == 8'd8 && load_udp, load_index == 8'd9 && load_tcp};
+            else
+                check_next = {load_index == 8'd5 && load_udp, load_index == 8'd6 && load_tcp,
+                              load_index == 8'd4 && load_icmp, 1'b0};
+        end else begin
+            load_next[LOAD_CLASS]    = load_index == 8'd1;
+            load_next[LOAD_HOP]      = load_index == 8'd2;
+            load_next[LOAD_TYPE]     = load_index == (!load_error ? 8'd6 : load_frag ? 8'd13 : 8'd12);
+            load_next[LOAD_INNER_A]  = load_index == 8'd7;
+            load_next[LOAD_INNER_B]  = load_index == 8'd8;
+            load_next[LOAD_INNER_C]  = load_index == 8'd13;
+            load_next[LOAD_FRAGMENT] = load_index == 8'd7 && load_up_frag;
+            // an error's inner L4 header lies one word later behind an inner
+            // Fragment header
+            if (load_error)
+                check_next = {load_index == (load_frag ? 8'd14 : 8'd13) && load_icmp, 1'b0,
+                              load_index == (load_frag ? 8'd14 : 8'd13) && load_udp,
+                              load_index == (load_frag ? 8'd15 : 8'd14) && load_tcp};
+            else
+                check_next = {load_index == 8'd7 && load_icmp, 1'b0,
+                              load_index == (load_up_frag ? 8'd8 : 8'd7) && load_udp,
+                              load_index == (load_up_frag ? 8'd9 : 8'd8) && load_tcp};
+        end
+        load_next[LOAD_CHECK] = |check_next;
+    end
+
+    reg [3:0] check_pick;
+    reg [3:0] ret_class;
+    always @(posedge clk) begin
+        check_pick <= check_next;
+        ret_class  <= load_class;
+    end
+
     // Every context gets its own copy of the return register, kept apart in
     // synthesis so that each copy is placed beside its context.
     wire [3:0]  hit_valid, hit_body;
-    wire [7:0]  hit_index [0:3];
+    wire [9:0]  hit_load  [0:3];
     wire [63:0] hit_data  [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : copy
             (* keep *) reg        valid;
             (* keep *) reg        body;
-            (* keep *) reg [7:0]  index;
+            (* keep *) reg [9:0]  load;
             (* keep *) reg [63:0] data;
 
             always @(posedge clk or posedge rst)
-                if (rst)
+                if (rst) begin
                     valid <= 1'b0;
-                else
+                    load  <= 10'd0;
+                end else begin
                     valid <= tag_valid[2] && tag_context[2] == g;
+                    load  <= tag_valid[2] && tag_context[2] == g ? load_next : 10'd0;
+                end
 
             // The Fragment header of an upstream fragment is read but never
             // sent. The body of an ICMP error starts one word ahead of its
@@ -377,13 +455,12 @@ module frame_rebuild #(
             always @(posedge clk) begin
                 body  <= tag_index[2] >= (job_error[g] ? (DIRECTION ? 8'd6 : 8'd11 + {7'd0, job_frag[g]})
                                           : BODY_FIRST + {7'd0, !DIRECTION && job_frag[g]});
-                index <= tag_index[2];
                 data  <= pb_rd_data;
             end
 
             assign hit_valid[g] = valid;
             assign hit_body[g]  = body;
-            assign hit_index[g] = index;
+            assign hit_load[g]  = load;
             assign hit_data[g]  = data;
         end
     endgenerate
@@ -396,6 +473,7 @@ module frame_rebuild #(
     wire [13:0] job_len   [0:3];
     wire [7:0]  job_proto [0:3];
     wire [31:0] job_src4  [0:3];
+    wire [15:0] job_l4sum [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : job_field
@@ -403,6 +481,7 @@ module frame_rebuild #(
             assign job_len[g]   = job[`JOB_LEN];
             assign job_proto[g] = job[`JOB_PROTO];
             assign job_src4[g]  = job[`JOB_SRC4];
+            assign job_l4sum[g] = job[`JOB_L4_SUM];
             assign job_frag[g]  = job[`JOB_FRAG];
             assign job_later[g] = job[`JOB_FRAG] && !job[`JOB_FIRST_FRAG];
             assign job_error[g] = head_error[g];
@@ -436,6 +515,21 @@ module frame_rebuild #(
     end
     wire        ret_job_error = ret_error;
     wire        fragment_in   = !DIRECTION && ret_job_frag && !ret_job_error;
+
+    // header fields that the contexts load from the returned word
+    wire [15:0] field_check   = {16{check_pick[3]}} & ret_data[63:48] | {16{check_pick[2]}} & ret_data[47:32]
+                              | {16{check_pick[1]}} & ret_data[31:16] | {16{check_pick[0]}} & ret_data[15:0];
+    wire [7:0]  field_type    = DIRECTION && !ret_error ? ret_data[47:40] : ret_data[15:8];
+    wire [1:0]  field_echo    = DIRECTION ? {field_type == 8'd8 || field_type == 8'd0, field_type == 8'd8}
+                                          : {field_type == 8'd128 || field_type == 8'd129, field_type == 8'd128};
+    wire [7:0]  field_hop     = (DIRECTION ? ret_data[15:8] : ret_data[23:16]) - 8'd1;
+
+    // inner total length downstream, inner payload length upstream
+    wire [15:0] field_inner   = DIRECTION ? ret_data[31:16] : ret_data[47:32];
+    wire [15:0] field_length  = DIRECTION ? field_inner - 16'd20
+                                          : field_inner - (ret_job_frag ? 16'd8 : 16'd0);
+    wire [15:0] field_payload = DIRECTION ? field_inner - (ret_job_frag ? 16'd12 : 16'd20)
+                                          : field_inner + (ret_job_frag ? 16'd12 : 16'd20);
 
     // A downstream ICMP error grows by 40 bytes, 48 with an inner Fragment
     // header, and its message is cut at 1,240 bytes, so that the IPv6 packet
@@ -999,6 +1093,186 @@ module frame_rebuild #(
         header_check   <= ~(header_0[16] ? header_1 : header_0[15:0]);
     end
 
+
+    // ------------------------------------------------------------------------
+    // ICMP error sums, gathered per context as the header words pass
+    // ------------------------------------------------------------------------
+    // Every returned word of an error is followed for three cycles, until the
+    // values worked out from it above (embedded address sum, MTU, inner
+    // source) are in. Each word then gives up to four terms to each of two
+    // sums of its context: the inner L4 sum and the message sum, which holds
+    // the terms of an unedited inner L4 header. The context adds what an
+    // edit changes from its own inner L4 sum.
+    // A word's terms are summed, and the sums go to the context's checksum
+    // adders, which fold the carries. They arrive by the second summing
+    // step in S_STREAM, ahead of the first term of the context's own. The
+    // words of a dropped frame can still be on their way when the next job
+    // of the context starts, so its first beat flushes them.
+    // last header word of an error, as the context awaits them
+    wire [7:0]  error_last = DIRECTION ? 8'd9 : ret_job_frag ? 8'd15 : 8'd14;
+    reg  [2:0]  lag_valid;
+    reg  [1:0]  lag_context [0:2];
+    reg  [7:0]  lag_index   [0:2];
+    reg  [63:0] lag_data    [0:2];
+    reg         lag_frag    [0:2];
+    reg  [3:0]  lag_class   [0:2];
+    reg  [15:0] lag_length  [0:2];
+    reg  [15:0] lag_payload [0:2];
+    reg  [21:0] map_lag [0:1];
+    reg  [31:0] word_lag, source_lag [0:1];
+    reg  [7:0]  type_lag, code_lag;
+    integer l, m;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            lag_valid <= 3'd0;
+        else
+            lag_valid <= {lag_valid[1:0], ret_valid && ret_error && ret_index <= error_last}
+                         & ~{head_first[lag_context[1]], head_first[lag_context[0]], head_first[ret_context]};
+
+    always @(posedge clk) begin
+        lag_context[0] <= ret_context;
+        lag_index[0]   <= ret_index;
+        lag_data[0]    <= ret_data;
+        lag_frag[0]    <= ret_job_frag;
+        lag_class[0]   <= ret_class;
+        lag_length[0]  <= field_length;
+        lag_payload[0] <= field_payload;
+        for (l = 1; l < 3; l = l + 1) begin
+            lag_context[l] <= lag_context[l - 1];
+            lag_index[l]   <= lag_index[l - 1];
+            lag_data[l]    <= lag_data[l - 1];
+            lag_frag[l]    <= lag_frag[l - 1];
+            lag_class[l]   <= lag_class[l - 1];
+            lag_length[l]  <= lag_length[l - 1];
+            lag_payload[l] <= lag_payload[l - 1];
+        end
+        map_lag[0]    <= {map_mtu, map_rest, map_type, map_code};
+        map_lag[1]    <= map_lag[0];
+        type_lag      <= map_type_4;
+        code_lag      <= map_code_4;
+        word_lag      <= map_rest_4;
+        source_lag[0] <= source_value;
+        source_lag[1] <= source_lag[0];
+    end
+
+    wire [1:0]  lane_context = lag_context[2];
+    wire [7:0]  lane_index   = lag_index[2];
+    wire [63:0] lane_data    = lag_data[2];
+    wire        lane_frag    = lag_frag[2];
+    wire [3:0]  lane_class   = lag_class[2];
+    wire        lane_tcp     = lane_class[2];
+    wire        lane_udp     = lane_class[1];
+    wire        lane_icmp    = lane_class[0];
+    wire [15:0] lane_length  = lag_length[2];
+    wire [15:0] lane_payload = lag_payload[2];
+    wire [31:0] lane_source  = source_lag[1];
+    wire [31:0] lane_src4    = job_src4[lane_context];
+    wire [15:0] lane_job_sum = head_sum[lane_context];
+    wire [15:0] lane_dst_sum = head_dst_sum[lane_context];
+    wire [15:0] lane_l4sum   = job_l4sum[lane_context];
+    wire [7:0]  lane_proto   = lane_icmp ? 8'd58 : job_proto[lane_context];
+    wire        lane_mtu     = map_lag[1][21];
+    wire [4:0]  lane_rest    = map_lag[1][20:16];
+    reg  [3:0]  mtu_flag;
+
+    // the inner L4 header of an upstream error lies one word later behind
+    // an inner Fragment header
+    wire [7:0]  lane_inner   = lane_frag ? 8'd13 : 8'd12;
+
+    always @(posedge clk)
+        if (DIRECTION && lag_valid[2] && lane_index == 8'd4)
+            mtu_flag[lane_context] <= lane_mtu;
+
+    // terms a to d of the inner L4 sum (0) and the message sum (1)
+    reg [63:0] lane_terms [0:1];
+
+    always @* begin
+        lane_terms[0] = 64'd0;
+        lane_terms[1] = 64'd0;
+        if (DIRECTION) begin
+            case (lane_index)
+                8'd3: begin
+                    lane_terms[0] = {lane_dst_sum, lane_icmp ? 16'd0 : ~lane_data[15:0], 32'd0};
+                    lane_terms[1] = {lane_job_sum, lane_l4sum, lane_dst_sum, 16'd0};
+                end
+                8'd4: begin
+                    lane_terms[0] = {lane_icmp ? 16'd0 : ~lane_data[63:48], 48'd0};
+                    lane_terms[1] = {map_lag[1][15:0], lane_mtu ? 16'd0 : {11'd0, lane_rest},
+                                     16'h003A, 16'd0};
+                end
+                8'd5: begin
+                    lane_terms[0] = {lane_icmp ? lane_length : 16'd0, 48'd0};
+                    lane_terms[1] = {4'h6, lane_data[39:32], 4'h0, lane_payload,
+                                     lane_frag ? lane_data[15:0] : 16'd0,
+                                     mtu_flag[lane_context] ? {5'd0, mtu_value} : 16'd0};
+                end
+                8'd6:
+                    lane_terms[1] = {lane_frag ? 8'd44 : lane_proto, lane_data[47:40],
+                                     lane_frag ? {lane_data[60:48], 2'b00, lane_data[61]} : 16'd0,
+                                     lane_frag ? {lane_proto, 8'h00} : 16'd0, 16'd0};
+                8'd7: begin
+                    lane_terms[0] = {lane_icmp ? (lane_data[15:8] == 8'd8 ? 16'h783A : 16'h813A)
+                                               : ~lane_data[47:32],
+                                     lane_icmp ? 16'd0 : ~lane_data[31:16], 16'd0, embed_sum};
+                    lane_terms[1] = {~lane_data[63:48], ~lane_data[47:32], ~lane_data[31:16], embed_sum};
+                end
+                8'd8:
+                    lane_terms[0] = {lane_icmp ? ~lane_data[63:48] : lane_udp ? ~lane_data[31:16] : 16'd0,
+                                     48'd0};
+                8'd9:
+                    lane_terms[0] = {lane_tcp ? ~lane_data[15:0] : 16'd0, 48'd0};
+                default: ;
+            endcase
+        end else begin
+            case (lane_index)
+                8'd7:
+                    lane_terms[1] = {type_lag, code_lag, word_lag, 16'd0};
+                8'd8: begin
+                    lane_terms[0] = {lane_icmp ? ~lane_length : lane_src4[15:0],
+                                     lane_icmp ? 16'hFFC5 : 16'd0, 32'd0};
+                    lane_terms[1] = {lane_l4sum, 48'd0};
+                end
+                8'd10:
+                    lane_terms[0] = {lane_icmp ? 48'd0 : {lane_source, lane_src4[31:16]}, 16'd0};
+                default: ;
+            endcase
+            if (lane_index == lane_inner) begin
+                lane_terms[0] = {lane_icmp ? (lane_data[15:8] == 8'd128 ? 16'h87FF : 16'h7EFF) : 16'd0, 48'd0};
+                lane_terms[1] = {~lane_data[63:48], ~lane_data[47:32], ~lane_data[31:16], 16'd0};
+            end
+            if (lane_index == lane_inner + 8'd1)
+                lane_terms[0] = {lane_icmp ? ~lane_data[63:48] : lane_udp ? ~lane_data[31:16] : 16'd0, 48'd0};
+            if (lane_index == lane_inner + 8'd2)
+                lane_terms[0] = {lane_tcp ? ~lane_data[15:0] : 16'd0, 48'd0};
+        end
+    end
+
+    // terms, then the sum of each word's terms, then the context's sum
+    reg         term_valid, part_valid;
+    reg  [1:0]  term_context_lane, part_context;
+    reg  [63:0] term_lane [0:1];
+    reg  [17:0] part [0:1];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            term_valid <= 1'b0;
+            part_valid <= 1'b0;
+        end else begin
+            term_valid <= lag_valid[2] && !head_first[lane_context];
+            part_valid <= term_valid && !head_first[term_context_lane];
+        end
+
+    always @(posedge clk) begin
+        term_context_lane <= lane_context;
+        part_context      <= term_context_lane;
+        for (m = 0; m < 2; m = m + 1) begin
+            term_lane[m] <= lane_terms[m];
+            part[m]      <= ({2'b00, term_lane[m][63:48]} + {2'b00, term_lane[m][47:32]})
+                          + ({2'b00, term_lane[m][31:16]} + {2'b00, term_lane[m][15:0]});
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Egress contexts
     // ------------------------------------------------------------------------
@@ -1015,7 +1289,6 @@ module frame_rebuild #(
                 .job_valid       (head_valid[g]),
                 .job_data        (head_job[g*`JOB_W +: `JOB_W]),
                 .job_sum         (head_sum[g]),
-                .job_dst_sum     (head_dst_sum[g]),
                 .own_mac         (own_mac[g*48 +: 48]),
                 .next_hop_mac    (next_hop_mac[g*48 +: 48]),
                 .size_load       (size_valid[2] && size_context[2] == g),
@@ -1039,8 +1312,13 @@ module frame_rebuild #(
                 .read_grant      (read_grant[g]),
                 .ret_valid       (hit_valid[g]),
                 .ret_body        (hit_body[g]),
-                .ret_index       (hit_index[g]),
                 .ret_data        (hit_data[g]),
+                .job_class       (job_class[g]),
+                .field_load      (hit_load[g]),
+                .field_check     (field_check),
+                .field_hop       (field_hop),
+                .field_echo      (field_echo),
+                .field_payload   (field_payload),
                 .fold_valid      (fold_valid && fold_context == g),
                 .fold_value      (fold_value),
                 .map_valid       (DIRECTION ? map_valid && map_context == g
@@ -1058,8 +1336,9 @@ module frame_rebuild #(
                 .mtu_value       (mtu_value),
                 .embed_valid     (embed_valid[0] && embed_context[0] == g),
                 .embed_address   (embed_address),
-                .embed_sum_valid (embed_valid[2] && embed_context[2] == g),
-                .embed_sum       (embed_sum),
+                .error_valid     (part_valid && part_context == g),
+                .error_l4        (part[0]),
+                .error_sum       (part[1]),
                 .tx_valid        (frame_valid[g]),
                 .tx_ready        (frame_ready[g]),
                 .tx_data         (frame_data[g*64 +: 64]),
@@ -1085,6 +1364,11 @@ module frame_rebuild #(
                                     egress[1].engine.calc_run, egress[0].engine.calc_run};
     wire [3:0] context_head      = {egress[3].engine.state == 3'd1, egress[2].engine.state == 3'd1,
                                     egress[1].engine.state == 3'd1, egress[0].engine.state == 3'd1};
+    wire [4:0] context_step [0:3];
+    assign context_step[0] = egress[0].engine.calc_step;
+    assign context_step[1] = egress[1].engine.calc_step;
+    assign context_step[2] = egress[2].engine.calc_step;
+    assign context_step[3] = egress[3].engine.calc_step;
     integer check;
     always @(posedge clk)
         for (check = 0; check < 4; check = check + 1) begin
@@ -1096,6 +1380,10 @@ module frame_rebuild #(
                          check, $time);
             if (fold_valid && fold_context == check[1:0] && !context_head[check])
                 $display("ERROR frame_rebuild: context %0d takes a fold word after S_HEAD at %0t",
+                         check, $time);
+            if (part_valid && part_context == check[1:0] && context_streaming[check]
+                && context_step[check] >= 5'd2)
+                $display("ERROR frame_rebuild: context %0d takes an error sum after its second step at %0t",
                          check, $time);
         end
 `endif

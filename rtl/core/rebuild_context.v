@@ -13,7 +13,6 @@ module rebuild_context #(
     input  wire               job_valid,
     input  wire [`JOB_W-1:0]  job_data,
     input  wire [15:0]        job_sum,
-    input  wire [15:0]        job_dst_sum,
     input  wire [47:0]        own_mac,
     input  wire [47:0]        next_hop_mac,
 
@@ -41,8 +40,16 @@ module rebuild_context #(
 
     input  wire               ret_valid,
     input  wire               ret_body,
-    input  wire [7:0]         ret_index,
     input  wire [63:0]        ret_data,
+    output wire [3:0]         job_class,
+
+    // header fields picked out once on the shared return path, and the
+    // field loads of this context's returned word
+    input  wire [9:0]         field_load,
+    input  wire [15:0]        field_check,
+    input  wire [7:0]         field_hop,
+    input  wire [1:0]         field_echo,
+    input  wire [15:0]        field_payload,
     input  wire               fold_valid,
     input  wire [15:0]        fold_value,
 
@@ -63,8 +70,12 @@ module rebuild_context #(
     input  wire [10:0]        mtu_value,
     input  wire               embed_valid,
     input  wire [127:0]       embed_address,
-    input  wire               embed_sum_valid,
-    input  wire [15:0]        embed_sum,
+
+    // ICMP error sums of one returned word, from the shared return path:
+    // inner L4 sum and message sum
+    input  wire               error_valid,
+    input  wire [17:0]        error_l4,
+    input  wire [17:0]        error_sum,
 
     output reg                tx_valid,
     input  wire               tx_ready,
@@ -134,89 +145,50 @@ module rebuild_context #(
     // ------------------------------------------------------------------------
     // Header capture
     // ------------------------------------------------------------------------
+    localparam LOAD_CLASS    = 0;
+    localparam LOAD_HOP      = 1;
+    localparam LOAD_OLD_HIGH = 2;
+    localparam LOAD_OLD_LOW  = 3;
+    localparam LOAD_TYPE     = 4;
+    localparam LOAD_CHECK    = 5;
+    localparam LOAD_INNER_A  = 6;
+    localparam LOAD_INNER_B  = 7;
+    localparam LOAD_INNER_C  = 8;
+    localparam LOAD_FRAGMENT = 9;
+
     reg  [7:0]  ip_class;
-    reg  [7:0]  ip_hop;
     reg         ip_df;
-    reg  [7:0]  l4_type;
+    reg         echo_type, echo_request;
     reg  [15:0] l4_check;
     reg  [63:0] old_address;
     reg  [7:0]  returned;
     reg  [15:0] ip_ident;
     reg         ip_more;
     reg  [12:0] ip_offset;
+    reg  [7:0]  hop_new;
 
-    always @(posedge clk)
-        if (ret_valid) begin
-            if (DIRECTION) begin
-                case (ret_index)
-                    8'd1: ip_class <= ret_data[7:0];
-                    8'd2: begin
-                        ip_df  <= ret_data[30];
-                        ip_hop <= ret_data[15:8];
-                    end
-                    8'd3: old_address[63:16] <= ret_data[47:0];
-                    8'd4: begin
-                        old_address[15:0] <= ret_data[63:48];
-                        if (!is_error)
-                            l4_type <= ret_data[47:40];
-                        if (is_icmp && !is_error)
-                            l4_check <= ret_data[31:16];
-                    end
-                    8'd5: if (is_udp && !is_error) l4_check <= ret_data[63:48];
-                    8'd6: if (is_tcp && !is_error) l4_check <= ret_data[47:32];
-                    8'd7: if (is_error) l4_type <= ret_data[15:8];
-                    8'd8: if (is_error) begin
-                        if (is_icmp)
-                            l4_check <= ret_data[63:48];
-                        if (is_udp)
-                            l4_check <= ret_data[31:16];
-                    end
-                    8'd9: if (is_error && is_tcp) l4_check <= ret_data[15:0];
-                    default: ;
-                endcase
-            end else begin
-                case (ret_index)
-                    8'd1: ip_class <= ret_data[11:4];
-                    8'd2: begin
-                        ip_hop <= ret_data[23:16];
-                        ip_df  <= 1'b1;
-                    end
-                    8'd6: if (!is_error) l4_type <= ret_data[15:8];
-                    8'd7: if (!is_error) begin
-                        if (is_icmp)
-                            l4_check <= ret_data[63:48];
-                        if (is_udp && !fragment_up)
-                            l4_check <= ret_data[31:16];
-                    end
-                    8'd8: if (!is_error) begin
-                        if (is_udp && fragment_up)
-                            l4_check <= ret_data[31:16];
-                        if (is_tcp && !fragment_up)
-                            l4_check <= ret_data[15:0];
-                    end
-                    8'd9: if (is_tcp && fragment_up && !is_error) l4_check <= ret_data[15:0];
-                    default: ;
-                endcase
-                // inner L4 fields of an error, one word later behind an
-                // inner Fragment header
-                if (is_error) begin
-                    if (ret_index == (inner_fragment ? 8'd13 : 8'd12))
-                        l4_type <= ret_data[15:8];
-                    if (ret_index == (inner_fragment ? 8'd14 : 8'd13)) begin
-                        if (is_icmp)
-                            l4_check <= ret_data[63:48];
-                        if (is_udp)
-                            l4_check <= ret_data[31:16];
-                    end
-                    if (ret_index == (inner_fragment ? 8'd15 : 8'd14) && is_tcp)
-                        l4_check <= ret_data[15:0];
-                end
-            end
+    assign job_class = {is_error, is_tcp, is_udp, is_icmp};
+
+    always @(posedge clk) begin
+        if (field_load[LOAD_CLASS])
+            ip_class <= DIRECTION ? ret_data[7:0] : ret_data[11:4];
+        if (field_load[LOAD_HOP]) begin
+            hop_new <= field_hop;
+            ip_df   <= !DIRECTION || ret_data[30];
         end
+        if (field_load[LOAD_OLD_HIGH])
+            old_address[63:16] <= ret_data[47:0];
+        if (field_load[LOAD_OLD_LOW])
+            old_address[15:0] <= ret_data[63:48];
+        if (field_load[LOAD_TYPE])
+            {echo_type, echo_request} <= field_echo;
+        if (field_load[LOAD_CHECK])
+            l4_check <= field_check;
+    end
 
     // IPv4 fragment fields, downstream only
     always @(posedge clk)
-        if (DIRECTION && ret_valid && ret_index == 8'd2) begin
+        if (DIRECTION && field_load[LOAD_HOP]) begin
             ip_ident  <= ret_data[47:32];
             ip_more   <= ret_data[29];
             ip_offset <= ret_data[28:16];
@@ -226,7 +198,7 @@ module rebuild_context #(
     // Inner header of an ICMP error
     // ------------------------------------------------------------------------
     reg  [7:0]   inner_class, inner_hop;
-    reg  [15:0]  inner_total, inner_ident;
+    reg  [15:0]  inner_ident;
     reg          inner_more;
     reg  [12:0]  inner_offset;
     reg  [31:0]  inner_peer4;
@@ -235,48 +207,38 @@ module rebuild_context #(
     reg          error_mtu;
     reg  [10:0]  error_mtu_value;
     reg  [127:0] inner_dst6;
-    reg  [15:0]  inner_dst6_sum;
     reg  [31:0]  error_word32;
 
-    // The parser's sum of an error starts at the word of the inner L4
-    // header, whose first six bytes are headers (lead).
-    reg  [47:0]  lead;
-    always @(posedge clk)
-        if (ret_valid && ret_index == (DIRECTION ? 8'd7 : inner_fragment ? 8'd13 : 8'd12))
-            lead <= ret_data[63:16];
+    // inner_payload comes worked out from the return path
+    reg  [15:0] inner_payload;
 
-    // inner_total holds the inner total length downstream and the inner
-    // payload length upstream
     always @(posedge clk) begin
-        if (DIRECTION && ret_valid)
-            case (ret_index)
-                8'd5: begin
-                    inner_class <= ret_data[39:32];
-                    inner_total <= ret_data[31:16];
-                    inner_ident <= ret_data[15:0];
-                end
-                8'd6: begin
-                    inner_more   <= ret_data[61];
-                    inner_offset <= ret_data[60:48];
-                    inner_hop    <= ret_data[47:40];
-                end
-                8'd7: inner_peer4 <= ret_data[47:16];
-                default: ;
-            endcase
-        if (!DIRECTION && ret_valid)
-            case (ret_index)
-                8'd7: inner_class <= ret_data[11:4];
-                8'd8: begin
-                    inner_total <= ret_data[47:32];
-                    inner_hop   <= ret_data[23:16];
-                end
-                8'd13: begin
-                    inner_more   <= ret_data[48];
-                    inner_offset <= ret_data[63:51];
-                    inner_ident  <= ret_data[31:16];
-                end
-                default: ;
-            endcase
+        if (DIRECTION) begin
+            if (field_load[LOAD_INNER_A]) begin
+                inner_class   <= ret_data[39:32];
+                inner_ident   <= ret_data[15:0];
+                inner_payload <= field_payload;
+            end
+            if (field_load[LOAD_INNER_B]) begin
+                inner_more   <= ret_data[61];
+                inner_offset <= ret_data[60:48];
+                inner_hop    <= ret_data[47:40];
+            end
+            if (field_load[LOAD_INNER_C])
+                inner_peer4 <= ret_data[47:16];
+        end else begin
+            if (field_load[LOAD_INNER_A])
+                inner_class <= ret_data[11:4];
+            if (field_load[LOAD_INNER_B]) begin
+                inner_hop     <= ret_data[23:16];
+                inner_payload <= field_payload;
+            end
+            if (field_load[LOAD_INNER_C]) begin
+                inner_more   <= ret_data[48];
+                inner_offset <= ret_data[63:51];
+                inner_ident  <= ret_data[31:16];
+            end
+        end
         if (source_valid)
             inner_peer4 <= source_value;
         if (map_valid) begin
@@ -290,12 +252,10 @@ module rebuild_context #(
             error_mtu_value <= mtu_value;
         if (embed_valid)
             inner_dst6 <= embed_address;
-        if (embed_sum_valid)
-            inner_dst6_sum <= embed_sum;
     end
 
     // derived fields, registered from the captures
-    reg  [15:0] inner_length, inner_payload, error_rest16;
+    reg  [15:0] error_rest16;
     reg  [7:0]  inner_next;
     wire [7:0]  inner_proto = is_icmp ? 8'd58 : job_proto;
 
@@ -306,15 +266,7 @@ module rebuild_context #(
     wire [7:0]  inner_proto4 = is_icmp ? 8'd1 : job_proto;
 
     always @(posedge clk) begin
-        if (DIRECTION) begin
-            inner_length  <= inner_total - 16'd20;
-            inner_payload <= inner_total - (inner_fragment ? 16'd12 : 16'd20);
-            inner_next    <= inner_fragment ? 8'd44 : inner_proto;
-        end else begin
-            inner_length  <= inner_total - (inner_fragment ? 16'd8 : 16'd0);
-            inner_payload <= inner_total + (inner_fragment ? 16'd12 : 16'd20);
-            inner_next    <= inner_proto4;
-        end
+        inner_next    <= !DIRECTION ? inner_proto4 : inner_fragment ? 8'd44 : inner_proto;
         inner_flags   <= inner_fragment ? {2'b00, inner_more, inner_offset} : 16'h4000;
         error_rest16  <= error_mtu ? {5'd0, error_mtu_value} : {11'd0, error_rest};
     end
@@ -327,8 +279,7 @@ module rebuild_context #(
     reg  [7:0]  read_limit, head_need;
     reg         length_ready, shape_bad, too_short, oversize;
 
-    wire icmp_echo = DIRECTION ? (l4_type == 8'd8 || l4_type == 8'd0)
-                               : (l4_type == 8'd128 || l4_type == 8'd129);
+    wire icmp_echo = echo_type;
 
     // Fragments are translated fragment by fragment. An ICMP fragment never
     // gets here (frag_icmp), and is refused if it does.
@@ -364,7 +315,7 @@ module rebuild_context #(
         if (size_load && !fragment_up) begin
             id_field   <= big_packet ? 16'd0 : id_counter;
             flag_field <= {1'b0, big_packet, 14'd0};
-        end else if (ret_valid && ret_index == 8'd7 && fragment_up) begin
+        end else if (field_load[LOAD_FRAGMENT]) begin
             id_field   <= ret_data[31:16];
             flag_field <= {2'b00, ret_data[48], ret_data[63:51]};
         end
@@ -414,7 +365,7 @@ module rebuild_context #(
         insert_field  <= split ? {piece_offset, 2'b00, !piece_final || ip_more, 16'd0, ip_ident}
                        : is_error && !DIRECTION ? {inner_peer4[15:0], src4}
                        : is_error && inner_fragment ? {inner_offset, 2'b00, inner_more, 16'd0, inner_ident}
-                       : is_error ? inner_dst6[47:0] : dst6[47:0];
+                       : is_error ? inner_dst6[47:0] : DIRECTION ? dst6[47:0] : {dst4[15:0], 32'd0};
     end
 
     reg [4:0] head_reason;
@@ -486,13 +437,12 @@ module rebuild_context #(
     // Checksums: L4 and IPv4 header, for an upstream error also the ICMPv4
     // message (its inner IPv4 header checksum comes from the return path)
     // ------------------------------------------------------------------------
-    reg  [17:0] l4_acc;
-    reg  [16:0] ip_acc, icmp_acc;
-    reg  [15:0] icmp_addend;
+    reg  [18:0] l4_acc, ip_acc, icmp_acc;
+    reg  [17:0] icmp_addend;
     reg  [4:0]  calc_step;
-    reg  [19:0] step_hot;
+    reg  [7:0]  step_hot;
     reg  [2:0]  settle;
-    reg  [15:0] l4_addend, ip_addend;
+    reg  [17:0] l4_addend, ip_addend;
     reg         udp_zero;
     reg         calc_done;
 
@@ -508,17 +458,14 @@ module rebuild_context #(
     reg  l4_edit;
     wire inner_edit = l4_edit && !udp_zero;
 
-    // Sum of the old inner addresses of an upstream error, complemented, as
-    // the words of the fold arrive. The last carry is added once they stop.
-    reg  [16:0] fold_acc;
-    wire [15:0] inner_sum6 = fold_acc[15:0];
-    always @(posedge clk)
-        if (state == S_IDLE)
-            fold_acc <= 17'd0;
-        else if (fold_valid)
-            fold_acc <= fold_acc[15:0] + fold_value + {15'd0, fold_acc[16]};
-        else if (fold_acc[16])
-            fold_acc <= fold_acc[15:0] + 16'd1;
+    // An edited inner L4 header changes the message by its new checksum
+    // less its old one, and by the new echo type less the old. The new
+    // checksum is the complement of the folded inner sum, final from step 4.
+    wire [15:0] echo_term = DIRECTION ? (echo_request ? 16'h7800 : 16'h8100)
+                                      : (echo_request ? 16'h87FF : 16'h7EFF);
+    wire [15:0] edit_term = {16{step_hot[5] && inner_edit}} & ~l4_acc[15:0]
+                          | {16{step_hot[6] && inner_edit}} & ~l4_check
+                          | {16{step_hot[7] && inner_edit && is_icmp}} & echo_term;
 
     reg [15:0] l4_term, ip_term, icmp_term;
     always @* begin
@@ -526,54 +473,8 @@ module rebuild_context #(
         ip_term    = 16'd0;
         icmp_term  = 16'd0;
         if (DIRECTION && is_error) begin
-            // Inner checksum for the address change (TCP, UDP) or for the
-            // echo type and the pseudo-header that ICMPv6 adds. The error
-            // terms are selected by a one-hot step, which maps to AND-OR.
-            if (is_icmp)
-                l4_term = {16{step_hot[0]}} & ~l4_check
-                        | {16{step_hot[1]}} & job_dst_sum
-                        | {16{step_hot[2]}} & inner_dst6_sum
-                        | {16{step_hot[3]}} & inner_length
-                        | {16{step_hot[4]}} & 16'h003A
-                        | {16{step_hot[5]}} & ((l4_type == 8'd8) ? 16'h7800 : 16'h8100);
-            else
-                l4_term = {16{step_hot[0]}} & ~l4_check
-                        | {16{step_hot[1]}} & ~old_address[31:16]
-                        | {16{step_hot[2]}} & ~old_address[15:0]
-                        | {16{step_hot[3]}} & ~inner_peer4[31:16]
-                        | {16{step_hot[4]}} & ~inner_peer4[15:0]
-                        | {16{step_hot[5]}} & job_dst_sum
-                        | {16{step_hot[6]}} & inner_dst6_sum;
-
-            // Outer ICMPv6 checksum over the whole message and its
-            // pseudo-header: the new headers, the parser's sum less its six
-            // header bytes (lead), and what the inner edit changes. A checksum
-            // edit keeps its segment and pseudo-header sum, so the new inner
-            // addresses drop out and the old ones stay, and the echo edit
-            // takes its pseudo-header away.
-            ip_term = {16{step_hot[0]}}  & job_sum
-                    | {16{step_hot[1]}}  & l4_length
-                    | {16{step_hot[2]}}  & 16'h003A
-                    | {16{step_hot[3]}}  & {error_type, error_code}
-                    | {16{step_hot[4]}}  & error_rest16
-                    | {16{step_hot[5]}}  & {4'h6, inner_class, 4'h0}
-                    | {16{step_hot[6]}}  & inner_payload
-                    | {16{step_hot[7]}}  & {inner_next, inner_hop}
-                    | {16{step_hot[8]}}  & job_l4sum
-                    | {16{step_hot[9]  && inner_fragment}} & {inner_proto, 8'h00}
-                    | {16{step_hot[10] && inner_fragment}} & {inner_offset, 2'b00, inner_more}
-                    | {16{step_hot[11] && inner_fragment}} & inner_ident
-                    | {16{step_hot[12] && !inner_edit}} & job_dst_sum
-                    | {16{step_hot[13] && !inner_edit}} & inner_dst6_sum
-                    | {16{step_hot[12] && inner_edit && is_icmp}} & ~inner_length
-                    | {16{step_hot[13] && inner_edit && is_icmp}} & 16'hFFC5
-                    | {16{step_hot[12] && inner_edit && !is_icmp}} & old_address[31:16]
-                    | {16{step_hot[13] && inner_edit && !is_icmp}} & old_address[15:0]
-                    | {16{step_hot[14] && inner_edit && !is_icmp}} & inner_peer4[31:16]
-                    | {16{step_hot[15] && inner_edit && !is_icmp}} & inner_peer4[15:0]
-                    | {16{step_hot[16]}} & ~lead[47:32]
-                    | {16{step_hot[17]}} & ~lead[31:16]
-                    | {16{step_hot[18]}} & ~lead[15:0];
+            // The sums of an error arrive from the return path in S_HEAD.
+            ip_term = {16{step_hot[3]}} & l4_length | edit_term;
         end else if (DIRECTION) begin
             if (zero_now)
                 case (calc_step[3:0])
@@ -589,7 +490,7 @@ module rebuild_context #(
                     4'd1: l4_term = job_sum;
                     4'd2: l4_term = l4_length;
                     4'd3: l4_term = 16'h003A;
-                    4'd4: l4_term = (l4_type == 8'd8) ? 16'h7800 : 16'h8100;
+                    4'd4: l4_term = echo_term;
                     default: ;
                 endcase
             else
@@ -603,41 +504,10 @@ module rebuild_context #(
                     default: ;
                 endcase
         end else begin
-            // Upstream error: the inner checksum for the address change, the
-            // old inner addresses having been summed while they were read, or
-            // for the echo type and the pseudo-header that ICMPv6 had
-            if (is_error && is_icmp)
-                l4_term = {16{step_hot[0]}} & ~l4_check
-                        | {16{step_hot[1]}} & ~inner_length
-                        | {16{step_hot[2]}} & 16'hFFC5
-                        | {16{step_hot[3]}} & ((l4_type == 8'd128) ? 16'h87FF : 16'h7EFF);
-            else if (is_error)
-                l4_term = {16{step_hot[0]}} & ~l4_check
-                        | {16{step_hot[1]}} & inner_peer4[31:16]
-                        | {16{step_hot[2]}} & inner_peer4[15:0]
-                        | {16{step_hot[3]}} & src4[31:16]
-                        | {16{step_hot[4]}} & src4[15:0];
-
-            // ICMPv4 checksum over the whole message, from the parser's sum
-            // less its six header bytes (lead). The inner header with its
-            // checksum sums to zero, and an inner edit keeps the sum of its
-            // segment and pseudo-header, so the message changes by the
-            // pseudo-header difference.
+            // Upstream error: the inner L4 and ICMPv4 message sums arrive from
+            // the return path in S_HEAD
             if (is_error)
-                icmp_term = {16{step_hot[0]}}  & {error_type, error_code}
-                          | {16{step_hot[1]}}  & error_word32[31:16]
-                          | {16{step_hot[2]}}  & error_word32[15:0]
-                          | {16{step_hot[3]}}  & job_l4sum
-                          | {16{step_hot[4] && inner_edit}} & ~inner_sum6
-                          | {16{step_hot[5] && inner_edit && is_icmp}} & inner_length
-                          | {16{step_hot[6] && inner_edit && is_icmp}} & 16'h003A
-                          | {16{step_hot[5] && inner_edit && !is_icmp}} & ~inner_peer4[31:16]
-                          | {16{step_hot[6] && inner_edit && !is_icmp}} & ~inner_peer4[15:0]
-                          | {16{step_hot[7] && inner_edit && !is_icmp}} & ~src4[31:16]
-                          | {16{step_hot[8] && inner_edit && !is_icmp}} & ~src4[15:0]
-                          | {16{step_hot[9]}}  & ~lead[47:32]
-                          | {16{step_hot[10]}} & ~lead[31:16]
-                          | {16{step_hot[11]}} & ~lead[15:0];
+                icmp_term = edit_term;
 
             // Old source and destination were summed while they were read.
             // Steps 0 to 3 run before the last header words are in, so the
@@ -647,7 +517,7 @@ module rebuild_context #(
                     4'd0: l4_term = ~l4_length;
                     4'd1: l4_term = 16'hFFC5;
                     4'd4: l4_term = ~l4_check;
-                    4'd5: l4_term = (l4_type == 8'd128) ? 16'h87FF : 16'h7EFF;
+                    4'd5: l4_term = echo_term;
                     default: ;
                 endcase
             else if (!is_error)
@@ -659,7 +529,7 @@ module rebuild_context #(
             case (calc_step[3:0])
                 4'd0: ip_term = {8'h45, ip_class};
                 4'd1: ip_term = ip_total;
-                4'd2: ip_term = {ip_hop - 8'd1, proto_out};
+                4'd2: ip_term = {hop_new, proto_out};
                 4'd3: ip_term = job_sum;
                 4'd4: ip_term = id_field;
                 4'd5: ip_term = flag_field;
@@ -672,7 +542,7 @@ module rebuild_context #(
     // The sums are final once calc_done is set, so the results are valid from
     // the next cycle, and the check words wait for that cycle through go.
     reg  [15:0] l4_new, ip_new, inner_new, icmp_new;
-    reg  [7:0]  type_new, hop_new;
+    reg  [7:0]  type_new;
     wire [15:0] l4_folded = ~l4_acc[15:0];
 
     always @(posedge clk) begin
@@ -682,9 +552,7 @@ module rebuild_context #(
         if (header_valid)
             inner_new <= header_check;
         icmp_new <= ~icmp_acc[15:0];
-        hop_new  <= ip_hop - 8'd1;
-        type_new <= DIRECTION ? ((l4_type == 8'd8) ? 8'd128 : 8'd129)
-                              : ((l4_type == 8'd128) ? 8'd8 : 8'd0);
+        type_new <= DIRECTION ? {7'b1000000, !echo_request} : {4'd0, echo_request, 3'd0};
     end
 
     // ------------------------------------------------------------------------
@@ -718,22 +586,25 @@ module rebuild_context #(
     reg  [2:0]  extra_left;
     reg  [6:0]  extra_select;
     wire        extra_more = extra_left != 3'd1;
-    wire [63:0] error_down = {64{extra_select[0]}} & {dst6[47:0], error_type, error_code}
+    // Downstream, the slices of the job's destination are added with the
+    // header phases that carry the same slices (dst_low, dst_high, dst_mid).
+    wire [63:0] error_down = {64{extra_select[0]}} & {48'd0, error_type, error_code}
                            | {64{extra_select[1]}} & {ip_new, 16'd0, error_rest16, 4'h6, inner_class, 4'h0}
-                           | {64{extra_select[2]}} & {16'h0000, inner_payload, inner_next, inner_hop,
-                                                      dst6[127:112]}
-                           | {64{extra_select[3]}} & dst6[111:48]
-                           | {64{extra_select[4]}} & {dst6[47:0], inner_dst6[127:112]}
+                           | {64{extra_select[2]}} & {16'h0000, inner_payload, inner_next, inner_hop, 16'd0}
+                           | {64{extra_select[4]}} & {48'd0, inner_dst6[127:112]}
                            | {64{extra_select[5]}} & inner_dst6[111:48]
                            | {64{extra_select[6]}} & {inner_dst6[47:0], inner_proto, 8'h00};
+    wire        dst_low    = fragment_word && (!is_error || extra_select[0] || extra_select[4]);
+    wire        dst_high   = phase[4] || (fragment_word && is_error && extra_select[2]);
+    wire        dst_mid    = phase[5] || (fragment_word && is_error && extra_select[3]);
     wire [63:0] error_up   = {64{extra_select[0]}} & {dst4[15:0], error_type, error_code, icmp_new,
                                                       error_word32[31:16]}
                            | {64{extra_select[1]}} & {error_word32[15:0], 8'h45, inner_class,
                                                       inner_payload, inner_fragment ? inner_ident : 16'd0}
                            | {64{extra_select[2]}} & {inner_flags, inner_hop, inner_proto4, inner_new,
                                                       inner_peer4[31:16]};
-    wire [63:0] extra_word = !is_error ? {dst6[47:0], proto_out, 8'h00}
-                           : DIRECTION ? error_down : error_up;
+    // an upstream extra word is always one of an error
+    wire [63:0] extra_word = !DIRECTION ? error_up : !is_error ? {48'd0, proto_out, 8'h00} : error_down;
 
     // Region masks of the next word are registered on emit, so the output
     // mux sees registered selects. The regions are the 16 and 8-bit fields
@@ -767,7 +638,27 @@ module rebuild_context #(
         end
     endfunction
 
-    reg  [4:0]  keep, pick;
+    // Upstream, the regions of both shapes are merged into one set, so that
+    // the output mux is the same for an error and an ordinary frame: keep
+    // 63:48, 47:40, 39:32, 31:16, 15:8 and 7:0; pick the insert field at
+    // 63:16, l4_new at 63:48, type_new at 47:40, l4_new at 47:32 and 31:16,
+    // type_new at 15:8 and l4_new at 15:0.
+    function [12:0] layout;
+        input [9:0] shape;
+        reg   [4:0] k, p;
+        begin
+            {k, p} = shape;
+            if (DIRECTION)
+                layout = {1'b0, k, 2'b00, p};
+            else if (is_error)
+                layout = {k[4], k[3], k[3], k[2], k[1], k[0], p[4], p[2], 2'b00, p[1], p[3], p[0]};
+            else
+                layout = {k[4], k[3], k[2], k[1], k[0], k[0], p[4], p[2], p[3], p[1], p[3], 2'b00};
+        end
+    endfunction
+
+    reg  [5:0]  keep;
+    reg  [6:0]  pick;
     reg  [63:0] head_word, out_word;
 
     always @* begin
@@ -776,8 +667,10 @@ module rebuild_context #(
                       | {64{phase[1]}} & {own_mac[31:0], 16'h86DD, 4'h6, ip_class, 4'h0}
                       | {64{phase[2]}} & {16'h0000, payload_field, next_field, hop_new, src6[127:112]}
                       | {64{phase[3]}} & src6[111:48]
-                      | {64{phase[4]}} & {src6[47:0], dst6[127:112]}
-                      | {64{phase[5]}} & dst6[111:48]
+                      | {64{phase[4]}} & {src6[47:0], 16'd0}
+                      | {64{dst_low}} & {dst6[47:0], 16'd0}
+                      | {64{dst_high}} & {48'd0, dst6[127:112]}
+                      | {64{dst_mid}} & dst6[111:48]
                       | {64{fragment_word}} & extra_word;
             out_word[63:48] = moved[63:48] & {16{keep[4]}} | head_word[63:48]
                             | {16{pick[4]}} & insert_field[47:32] | {16{pick[2]}} & l4_new;
@@ -795,28 +688,19 @@ module rebuild_context #(
                       | {64{phase[2]}} & {ip_total, id_field, flag_field, hop_new, proto_out}
                       | {64{phase[3]}} & {ip_new, src4, dst4[31:16]}
                       | {64{fragment_word}} & extra_word;
-            if (is_error) begin
-                out_word[63:48] = moved[63:48] & {16{keep[4]}} | head_word[63:48]
-                                | {16{pick[4]}} & insert_field[47:32] | {16{pick[2]}} & l4_new;
-                out_word[47:32] = moved[47:32] & {16{keep[3]}} | head_word[47:32]
-                                | {16{pick[4]}} & insert_field[31:16];
-                out_word[31:16] = moved[31:16] & {16{keep[2]}} | head_word[31:16]
-                                | {16{pick[4]}} & insert_field[15:0] | {16{pick[1]}} & l4_new;
-                out_word[15:8]  = moved[15:8] & {8{keep[1]}} | head_word[15:8]
-                                | {8{pick[3]}} & type_new | {8{pick[0]}} & l4_new[15:8];
-                out_word[7:0]   = moved[7:0] & {8{keep[0]}} | head_word[7:0]
-                                | {8{pick[0]}} & l4_new[7:0];
-            end else begin
-                out_word[63:48] = moved[63:48] & {16{keep[4]}} | head_word[63:48]
-                                | {16{pick[4]}} & dst4[15:0] | {16{pick[2]}} & l4_new;
-                out_word[47:40] = moved[47:40] & {8{keep[3]}} | head_word[47:40]
-                                | {8{pick[3]}} & type_new | {8{pick[1]}} & l4_new[15:8];
-                out_word[39:32] = moved[39:32] & {8{keep[2]}} | head_word[39:32]
-                                | {8{pick[1]}} & l4_new[7:0];
-                out_word[31:16] = moved[31:16] & {16{keep[1]}} | head_word[31:16]
-                                | {16{pick[3]}} & l4_new;
-                out_word[15:0]  = moved[15:0] & {16{keep[0]}} | head_word[15:0];
-            end
+            out_word[63:48] = moved[63:48] & {16{keep[5]}} | head_word[63:48]
+                            | {16{pick[6]}} & insert_field[47:32] | {16{pick[5]}} & l4_new;
+            out_word[47:40] = moved[47:40] & {8{keep[4]}} | head_word[47:40]
+                            | {8{pick[6]}} & insert_field[31:24] | {8{pick[4]}} & type_new
+                            | {8{pick[3]}} & l4_new[15:8];
+            out_word[39:32] = moved[39:32] & {8{keep[3]}} | head_word[39:32]
+                            | {8{pick[6]}} & insert_field[23:16] | {8{pick[3]}} & l4_new[7:0];
+            out_word[31:16] = moved[31:16] & {16{keep[2]}} | head_word[31:16]
+                            | {16{pick[6]}} & insert_field[15:0] | {16{pick[2]}} & l4_new;
+            out_word[15:8]  = moved[15:8] & {8{keep[1]}} | head_word[15:8]
+                            | {8{pick[1]}} & type_new | {8{pick[0]}} & l4_new[15:8];
+            out_word[7:0]   = moved[7:0] & {8{keep[0]}} | head_word[7:0]
+                            | {8{pick[0]}} & l4_new[7:0];
         end
     end
 
@@ -923,21 +807,21 @@ module rebuild_context #(
             last_left    <= 8'd0;
             settle       <= 3'd0;
             calc_step    <= 5'd0;
-            step_hot     <= 20'd1;
+            step_hot     <= 8'd1;
             calc_done    <= 1'b0;
-            l4_acc       <= 18'd0;
-            ip_acc       <= 17'd0;
-            icmp_acc     <= 17'd0;
-            l4_addend    <= 16'd0;
-            ip_addend    <= 16'd0;
-            icmp_addend  <= 16'd0;
+            l4_acc       <= 19'd0;
+            ip_acc       <= 19'd0;
+            icmp_acc     <= 19'd0;
+            l4_addend    <= 18'd0;
+            ip_addend    <= 18'd0;
+            icmp_addend  <= 18'd0;
             is_tcp       <= 1'b0;
             is_udp       <= 1'b0;
             is_icmp      <= 1'b0;
             fragment_up  <= 1'b0;
             phase        <= 9'd1;
-            keep         <= 5'd0;
-            pick         <= 5'd0;
+            keep         <= 6'd0;
+            pick         <= 7'd0;
             need_cur     <= 1'b0;
             last_word    <= 1'b0;
             body         <= 1'b0;
@@ -991,17 +875,22 @@ module rebuild_context #(
             // the carries are folded back in every cycle.
             if (calc_run) begin
                 calc_step <= calc_step + 5'd1;
-                step_hot  <= {step_hot[18:0], 1'b0};
-                calc_done <= calc_step == (!is_error ? 5'd8 : DIRECTION ? 5'd21 : 5'd14);
+                step_hot  <= {step_hot[6:0], 1'b0};
+                calc_done <= calc_step == (!is_error ? 5'd8 : 5'd10);
             end
+            // The error sums of a returned word take the addend in S_HEAD or
+            // in the first two steps, in which an error has no terms of its own.
             if (summing) begin
-                l4_addend   <= calc_run ? l4_term : 16'd0;
-                ip_addend   <= calc_run ? ip_term : 16'd0;
-                icmp_addend <= calc_run ? icmp_term : 16'd0;
-                l4_acc      <= {2'b00, l4_acc[15:0]} + {2'b00, l4_addend} + {2'b00, fold_in}
-                               + {16'd0, l4_acc[17:16]};
-                ip_acc      <= ip_acc[15:0] + ip_addend + {15'd0, ip_acc[16]};
-                icmp_acc    <= icmp_acc[15:0] + icmp_addend + {15'd0, icmp_acc[16]};
+                l4_addend   <= (calc_run ? {2'b00, l4_term} : 18'd0) | (error_valid ? error_l4 : 18'd0);
+                ip_addend   <= (calc_run ? {2'b00, ip_term} : 18'd0)
+                             | (DIRECTION && error_valid ? error_sum : 18'd0);
+                icmp_addend <= (calc_run ? {2'b00, icmp_term} : 18'd0)
+                             | (!DIRECTION && error_valid ? error_sum : 18'd0);
+                l4_acc      <= {3'b000, l4_acc[15:0]} + {1'b0, l4_addend} + {3'b000, fold_in}
+                               + {16'd0, l4_acc[18:16]};
+                ip_acc      <= {3'b000, ip_acc[15:0]} + {1'b0, ip_addend} + {16'd0, ip_acc[18:16]};
+                icmp_acc    <= {3'b000, icmp_acc[15:0]} + {1'b0, icmp_addend} + {16'd0, icmp_acc[18:16]};
+
             end
 
             need_cur  <= emit && !fragment_word ? need_step : need_hold;
@@ -1028,8 +917,8 @@ module rebuild_context #(
                     early         <= 1'b0;
                 end else if (fragment_word) begin
                     fragment_flag <= 1'b0;
-                    {keep, pick}  <= shape_of(phase, is_icmp && l4_fields, is_udp && l4_fields,
-                                              is_tcp && l4_fields);
+                    {keep, pick}  <= layout(shape_of(phase, is_icmp && l4_fields, is_udp && l4_fields,
+                                                     is_tcp && l4_fields));
                     early         <= 1'b1;
                     body          <= 1'b1;
                 end else begin
@@ -1037,9 +926,9 @@ module rebuild_context #(
                     extra_left    <= !is_error ? 3'd1 : !DIRECTION ? 3'd3 : inner_fragment ? 3'd7 : 3'd6;
                     extra_select  <= 7'd1;
                     phase         <= {phase[7:0], 1'b0};
-                    {keep, pick}  <= next_header ? 10'd0
-                                   : shape_of({phase[7:0], 1'b0}, is_icmp && l4_fields,
-                                              is_udp && l4_fields, is_tcp && l4_fields);
+                    {keep, pick}  <= next_header ? 13'd0
+                                   : layout(shape_of({phase[7:0], 1'b0}, is_icmp && l4_fields,
+                                                     is_udp && l4_fields, is_tcp && l4_fields));
                     if (need_hold)
                         need_left <= need_left - 8'd1;
                     early         <= early_step;
@@ -1060,17 +949,17 @@ module rebuild_context #(
                         read_limit   <= 8'd4;
                         settle       <= 3'd0;
                         calc_step    <= 5'd0;
-                        step_hot     <= 20'd1;
+                        step_hot     <= 8'd1;
                         calc_done    <= 1'b0;
-                        l4_acc       <= 18'd0;
-                        ip_acc       <= 17'd0;
-                        icmp_acc     <= 17'd0;
-                        l4_addend    <= 16'd0;
-                        ip_addend    <= 16'd0;
-                        icmp_addend  <= 16'd0;
+                        l4_acc       <= 19'd0;
+                        ip_acc       <= 19'd0;
+                        icmp_acc     <= 19'd0;
+                                    l4_addend    <= 18'd0;
+                        ip_addend    <= 18'd0;
+                        icmp_addend  <= 18'd0;
                         phase        <= 9'd1;
-                        keep         <= 5'd0;
-                        pick         <= 5'd0;
+                        keep         <= 6'd0;
+                        pick         <= 7'd0;
                         early        <= 1'b1;
                         body         <= 1'b0;
                         primed       <= 1'b0;
@@ -1105,8 +994,8 @@ module rebuild_context #(
                         last_left     <= last_load;
                         need_left     <= need_base;
                         phase         <= 9'd1;
-                        keep          <= 5'd0;
-                        pick          <= 5'd0;
+                        keep          <= 6'd0;
+                        pick          <= 7'd0;
                         early         <= 1'b1;
                         body          <= 1'b0;
                         last_word     <= 1'b0;
