@@ -422,18 +422,17 @@ The findings are given in the following table.
        Section 4.1), so the specification takes the rule of the RTL and
        both models: too_big, answered with fragmentation needed. A later
        fragment gets no reply (RFC 1812, Section 4.3.2.7), which the
-       specification and the reference model now say. The rebuild must
-       request a reply only for a fragment offset of zero.
+       specification and the reference model now say. The rebuild
+       requests a reply only for a fragment offset of zero.
      - test-review dffirst (CI): a packet with DF clear split, a first
        fragment and a whole packet with DF set dropped and answered;
-       planted fault (a fragment split whatever DF says).
-       review-df-fragment (outside CI) adds a later fragment with DF set,
-       which must get no reply.
-     - partly fixed: dffirst passes and its planted fault is caught;
-       review-df-fragment fails with one problem, a reply request that
-       quotes the later fragment (too_big counted 3, expected 1, on
-       d1aa9e9 under the former rule), working tree on 8647350, make
-       test-review review-df-fragment
+       planted fault (a fragment split whatever DF says). test-review
+       dffragment (CI) adds a later fragment with DF set, which must get
+       no reply; planted fault (every too_big frame answered).
+     - fixed: dffirst and dffragment pass and their planted faults are
+       caught; dffragment failed on the rebuild of 8647350 with a reply
+       request that quotes the later fragment; working tree on 1fb4d0d,
+       make test-review test-coreout
    * - R27
      - A golden image packed with ``--freq 62.0`` instead of 19.4 (control
        register 0 0x4010003B against 0x40100030) passes the boot image

@@ -549,7 +549,9 @@ edited only when the job is not a later fragment (job bits 40 and 41).
 A context whose frame is dropped as too_big holds its finished frame, and the
 ring release, until the reply queue has taken the request, because the next
 job of the context would overwrite its quote words in the reply queue. One
-request is offered at a time, the lowest waiting context first.
+request is offered at a time, the lowest waiting context first. A too_big
+later fragment (``done_later``, a nonzero offset in the IPv4 header of the
+context) is dropped without a request and does not hold its context.
 
 4.5.3 Relay frames
 ~~~~~~~~~~~~~~~~~~

@@ -33,9 +33,11 @@ REVIEW_COREOUT_RTL := rtl/core/admission.v rtl/core/frame_rebuild.v rtl/core/reb
 
 # Directed downstream cases on the admission and rebuild testbench, each with
 # a fault planted in one unit: a fragment with DF set split as if DF were
-# clear, and a packet split when its result is exactly the MTU.
+# clear, a later fragment with DF set answered, and a packet split when its
+# result is exactly the MTU.
 REVIEW_REBUILD_CHECKS := \
     'dffirst|rtl/core/rebuild_context.v|s/else if (oversize \&\& ip_df)$$/else if (oversize \&\& ip_df \&\& !job_frag)/' \
+    'dffragment|rtl/core/frame_rebuild.v|s/ \&\& !done_later\[g\];/;/' \
     'mtuedges|rtl/core/frame_rebuild.v|s/(ret_job_frag || ret_length + 17.d20 >/(ret_job_frag || ret_length + 17'"'"'d20 >=/'
 
 test-review: export PYTHONDONTWRITEBYTECODE = 1

@@ -252,6 +252,7 @@ module frame_rebuild #(
     wire [7:0]  done_rule   [0:3];
     wire [1:0]  done_port   [0:3];
     wire [8:0]  done_start  [0:3];
+    wire [3:0]  done_later;
 
     // ------------------------------------------------------------------------
     // Payload buffer reads, one cell per grant
@@ -1350,6 +1351,7 @@ module frame_rebuild #(
                 .done_rule       (done_rule[g]),
                 .done_port       (done_port[g]),
                 .done_start      (done_start[g]),
+                .done_later      (done_later[g]),
                 .done_extra      (done_extra[g])
             );
         end
@@ -1394,7 +1396,8 @@ module frame_rebuild #(
     // Fragmentation-needed requests (downstream)
     // ------------------------------------------------------------------------
     // A too_big frame holds its context until the reply unit has taken its
-    // quote words, which the context's next job would overwrite.
+    // quote words, which the context's next job would overwrite. A later
+    // fragment is dropped without a reply (RFC 1812 section 4.3.2.7).
     // The too_big flag follows done_reason by a cycle, which is still ahead
     // of done_request, because a dropped frame drains for a cycle at least.
     reg  [3:0] reply_served;
@@ -1405,7 +1408,7 @@ module frame_rebuild #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : reply_hold
             always @(posedge clk)
-                too_big[g] <= DIRECTION && done_reason[g] == `DROP_TOO_BIG;
+                too_big[g] <= DIRECTION && done_reason[g] == `DROP_TOO_BIG && !done_later[g];
 
             assign reply_wait[g] = DIRECTION && done_request[g] && too_big[g] && !reply_served[g];
             assign done_ready[g] = done_request[g] && !reply_wait[g];

@@ -89,6 +89,7 @@ module rebuild_context #(
     output wire [7:0]         done_rule,
     output wire [1:0]         done_port,
     output wire [8:0]         done_start,
+    output wire               done_later,
     output reg  [1:0]         done_extra
 );
 
@@ -193,6 +194,9 @@ module rebuild_context #(
             ip_more   <= ret_data[29];
             ip_offset <= ret_data[28:16];
         end
+
+    // a later IPv4 fragment, which is never answered with an ICMP error
+    assign done_later = DIRECTION && ip_offset != 13'd0;
 
     // ------------------------------------------------------------------------
     // Inner header of an ICMP error

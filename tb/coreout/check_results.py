@@ -6,11 +6,18 @@
 import argparse
 import collections
 import json
+import struct
 import sys
 
 import frames as fr
 
 CYCLE_NS = 10
+
+
+def later_fragment(f):
+    """An IPv4 fragment with a nonzero offset, dropped without a reply."""
+    data = bytes.fromhex(f["frame"])
+    return data[12:14] == b"\x08\x00" and struct.unpack("!H", data[20:22])[0] & 0x1FFF != 0
 
 
 def parse_log(path):
@@ -128,9 +135,11 @@ def main():
             for f in rest:
                 failures.append("%s: frame %d never left port %d" % (name, f["id"], port))
 
-        # fragmentation-needed requests: one per too_big frame, from its
-        # ingress port, with its IPv4 header and 8 payload bytes as the quote
-        big = [f for f in frames if f["expect"][0] == "drop" and f["expect"][1] == 19]
+        # fragmentation-needed requests: one per too_big frame that is not a
+        # later fragment, from its ingress port, with its IPv4 header and 8
+        # payload bytes as the quote
+        big = [f for f in frames if f["expect"][0] == "drop" and f["expect"][1] == 19
+               and not later_fragment(f)]
         for port, dropped, quote in seen["replies"]:
             match = [f for f in big if f["port"] == port and f["frame"][28:84] == quote]
             if not match:

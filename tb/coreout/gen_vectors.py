@@ -40,6 +40,12 @@ def flow_hash(flow_key):
     return hashed
 
 
+def later_fragment(f):
+    """An IPv4 fragment with a nonzero offset, dropped without a reply."""
+    data = bytes.fromhex(f["frame"])
+    return data[12:14] == b"\x08\x00" and struct.unpack("!H", data[20:22])[0] & 0x1FFF != 0
+
+
 def flow_egress(flow_key, service):
     """Egress port for a port out of service, as the admission hash picks it."""
     hashed = flow_hash(flow_key)
@@ -510,7 +516,7 @@ class Batch:
                     count(0x400)
             else:
                 count(0x100 + 32 * d + f["expect"][1])
-                too_big += f["expect"][1] == DROP["too_big"]
+                too_big += f["expect"][1] == DROP["too_big"] and not later_fragment(f)
         # the testbench reports every second request as dropped
         for _ in range(too_big // 2):
             count(0x402)
