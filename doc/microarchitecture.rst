@@ -180,9 +180,151 @@ tx_last           in    1
 tx_bytes          in    3
 tx_error          in    1      abort the frame (sent with a bad FCS)
 tx_reset_drop     out   1      pulse per frame lost in a TX domain reset
-cnt_sel           in    3      port counter select, see interface 6
-cnt_value         out   48     selected counter, core domain
+cnt_valid         out   1      port counter event, core domain
+cnt_counter       out   3      counter c = 0 to 7 of the event, see interface 6
+cnt_amount        out   16     amount added to the counter
+cnt_taken         in    1      the counter bank has taken the last event
 ================= ===== ====== ==================================================
+
+4.1.1 Transmit path
+~~~~~~~~~~~~~~~~~~~
+
+A word from the TX stream goes into the 4 KB TX FIFO (block RAM, ``core_clk``)
+or, while that FIFO is empty, straight into the 16-word crossing FIFO (LUT
+RAM), which moves it to ``tx_clk``. Words go into the block RAM only once the
+crossing FIFO is full, and the bypass opens again only when the block RAM FIFO
+has drained, so the order is kept. The crossing FIFO reads with
+``FAST_READ = 2``, and its output register holds the word that the
+transmitter is sending. The transmitter picks each byte from that register,
+reads the word out in its last byte cycle (a last word one cycle after it),
+and the next word is in the register for the byte after.
+
+A frame starts when the word at the head of the crossing FIFO is the start of
+a frame and one of the following holds: the frame is whole in the TX FIFOs,
+the head word is its last word, or the crossing FIFO holds the head word and
+four more (the start rule of the specification, 32 bytes behind the head).
+The level and the frame count lag a read by up to three cycles, so a start
+also waits two cycles after any read, which only matters after a discarded
+underrun frame. A word that is not there at the end of the word before it is
+an underrun: the frame ends at once with an inverted FCS and TX_ER, and the
+rest of it is read out and thrown away.
+
+The stage from the first word that the rebuild offers on an idle port to the
+first preamble nibble at the pins is given cycle by cycle in the following
+table, for words that follow at one per ``core_clk`` cycle and a ``tx_clk``
+edge 1 ns after a ``core_clk`` edge. It comes from a simulation of the two
+register slices and ``rgmii_mac`` alone (working tree, Verilator).
+
+========================================================= ========= =========
+Step                                                      Before    After
+                                                          (ns)      (ns)
+========================================================= ========= =========
+two register slices in ``relay_core``                     20        20
+TX FIFO write, block RAM read and output register         30        0
+further words before the start rule holds, one per cycle  30        40
+write pointer to the next ``tx_clk`` edge                 2         6
+second synchronizer stage                                 8         8
+level register                                            8         8
+registered level test                                     8         0
+``T_IDLE`` to ``T_PREAMBLE``                               8         0
+first preamble byte into the output byte register         8         8
+TX byte register (FCS insertion stage)                    8         8
+output DDR register                                       8         8
+TXC a quarter cycle later (``tx_clk_90``)                  2         2
+total                                                     140       108
+========================================================= ========= =========
+
+Before the change the level counted the word that was moving into the
+transmitter's own prefetch register, so the start could come with four words
+known instead of five, which is why the further words take 30 ns in that
+column. The start rule itself is unchanged. The first preamble byte now
+leaves from ``T_IDLE`` and the inter-frame gap counts its 12 bytes in
+``T_GAP``.
+
+4.1.2 Completions and TX reset drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter gives one completion per frame with its kind (sent,
+underrun, aborted) and length, two cycles after the last FCS slot. It crosses
+to ``core_clk`` as a toggle with the kind and length held beside it, and the
+core side captures the held value when the synchronized toggle changes.
+Completions are at least 84 ``tx_clk`` cycles apart (a minimum frame with
+preamble and gap), and the capture takes four ``core_clk`` cycles. The toggle
+is reset by the core reset alone, so a completion in flight survives a TX
+reset.
+
+The core side counts the frames that it has started and that have neither
+completed nor been counted as dropped. Eight cycles after the TX FIFO reopens
+after a TX reset, every such frame started before the reopen is counted as a
+drop, and one ``tx_reset_drop`` pulse follows for each.
+
+4.1.3 Port counter events
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight port counters has a small register of recent increments.
+One counter per cycle in turn moves its recent increments, with the increment
+of that cycle, into its 16-bit pending amount in an 8 x 16 LUT RAM. In the
+same step a nonzero amount is sent as an event when the lane to the counter
+bank is free, and its RAM word is cleared. Turns go round robin from the
+counter after the last one sent, events are at least 32 cycles apart and one
+is outstanding at a time. The widths are given in the following table.
+
+=== ============== ================ =========================================
+c   Counter        Recent register  Most in eight cycles
+=== ============== ================ =========================================
+0   RX frames      4 bits           8
+1   RX bytes       7 bits           64
+2   RX FCS errors  4 bits           8
+3   RX truncated   12 bits          1,023 after an RX reset, plus 8
+4   TX frames      flag             1 (completions are 84 ``tx_clk`` apart)
+5   TX bytes       flag             the held completion length, 2,047
+6   TX underruns   flag             1
+7   TX reset drops 4 bits           8
+=== ============== ================ =========================================
+
+A counter with an amount waits at most for seven other events of at most 40
+cycles (32 cycles of gap and up to 8 to reach its turn), so every increment
+reaches the bank within about 330 cycles, and 16 bits hold 330 cycles of any
+increment. The MAC testbench fails any increment that has not reached its
+bank model after 336 cycles. The earlier scan sent the counter at the same
+scan position after every gap of 32 cycles, so a busy counter could hold the
+others back. In the MAC testbench on 8647350 (seed 1) one of them waited
+3,359 cycles.
+
+The data of a truncation end marker on the RX stream is not defined. Only its
+flags (``rx_trunc``, ``rx_error``, ``rx_last``, zero ``rx_bytes``) count.
+
+4.1.4 Size
+~~~~~~~~~~
+
+The cells of ``rgmii_mac`` synthesized alone with ``synth_ecp5 -noflatten``
+(Yosys, every submodule counted on its own, so outputs that the MAC leaves
+unused still count) are given in the following table, for commit 8647350 and
+the working tree on it. LUTs count a CCU2C as two and a TRELLIS_DPR16X4 as
+six.
+
+============================== ================== ==================
+Submodule                      8647350            working tree
+                               LUTs / FF          LUTs / FF
+============================== ================== ==================
+``rgmii_mac`` own logic        714 / 383          464 / 281
+``rgmii_tx``                   291 / 246          218 / 90
+``rgmii_rx``                   210 / 169          103 / 169
+RX FIFO (``async_fifo``)       221 / 216          221 / 216
+TX crossing FIFO               212 / 214          199 / 143
+completion FIFO                127 / 102          \-
+``tx_fifo``                    73 / 102           62 / 94
+``count_sync`` (3)             104 / 137          104 / 137
+CRC, DDR and reset cells       106 / 68           106 / 65
+total                          2,058 / 1,637      1,477 / 1,195
+============================== ================== ==================
+
+The total falls by 28% in LUTs and 27% in flip-flops. Flattened, as
+``make ooc-mac`` synthesizes it, the MAC falls from 1,677 LUTs and 1,607 FF to
+1,292 LUTs and 1,177 FF (23% and 27%). In the whole design (``make synth``
+and ``make full-resources``), the eight MACs with their stream slices and
+injection muxes in ``relay_core`` take 13,564 LUTs and 14,901 FF, against
+16,769 and 18,365 at 8647350 (19% less of each).
 
 4.2 ingress_arbiter and payload_buffer
 --------------------------------------

@@ -933,6 +933,29 @@ TX stream to the first preamble byte            199.0    135.0    223.0    151.0
 total                                           2,034.2  1,970.2  2,116.7  2,044.7
 =============================================== ======== ======== ======== ========
 
+The stage from the first TX word to the first preamble byte is given in the
+following table, in ns, for the RTL of 8647350 and for the working tree on it
+with the MAC change, each from ``make latency-stages``. No frame then takes
+more than 2 us (worst 1,988.7 ns, upstream 1518 bytes). The other stages
+change only with the order in which the frames meet, and the rebuild stage
+of the slowest upstream 1518-byte frame is 420.0 ns against 460.0 ns.
+
+===================== ======================== ========================
+Frames                8647350                  working tree
+                      worst / mean / max       worst / mean / max
+===================== ======================== ========================
+upstream, minimum     135.0 / 132.3 / 135.0    103.0 / 105.3 / 109.0
+upstream, 1518 bytes  151.0 / 148.0 / 151.0    103.0 / 105.0 / 107.0
+downstream, minimum   151.0 / 147.4 / 153.0    103.0 / 105.8 / 109.0
+downstream, 1518      151.0 / 147.0 / 151.0    103.0 / 104.3 / 107.0
+bytes
+===================== ======================== ========================
+
+The 108 ns of the cycle count in the microarchitecture document (Transmit
+path) exceed the 70 ns of 8.1 mainly because 8.1 leaves out the wait for the
+start rule (four words after the first, 40 ns at one word per cycle) and the
+two output registers (16 ns).
+
 The walk, rule read and shifter take 37 ``lookup_clk`` cycles from acceptance
 to the exception request upstream (42 at d1aa9e9) and 21 downstream (26), from
 ``make test-lookup`` on the lookup RTL of e36e20c and its testbench on the
@@ -953,7 +976,11 @@ and waited about eight cycles, until its checksums were summed, before the
 fourth, which the MAC needs before it starts a frame, so the last stage took
 199 to 223 ns against 70 ns in 8.1. The checksum steps now run while the
 header words return (microarchitecture document, Checksum steps), and the
-last stage takes 135 to 151 ns. The lookup side ends about
+last stage took 135 to 151 ns. The MAC now writes the first words of a frame
+straight into its crossing FIFO while the TX FIFO is empty, tests the start
+rule on the level register itself and sends the first preamble byte from
+its idle state (microarchitecture document, Transmit path), so the last
+stage takes 103 to 109 ns with the start rule unchanged. The lookup side ends about
 the same time for the four frames, so a faster lookup moves the jobs closer
 together and part of its gain is taken up by the rebuild (the 1518-byte
 rows).

@@ -178,18 +178,19 @@ module rgmii_mac (
     // ------------------------------------------------------------------------
     // A frame cut by an RX reset after its first word was read is closed
     // here with an end marker, because the FIFO behind it is already clear.
+    // Only the flags of a marker count, and its data is left as it is.
     // Frames lost whole in the FIFO are counted as truncated four cycles
     // after it reopens. The wait lets the start count of the last frames
     // before the reset settle, and a new frame cannot start within it.
     reg             rx_in_frame;
     reg             rx_term_owed;
     reg             rx_active_q;
-    reg  [9:0]      rx_core_starts;
-    reg  [9:0]      rx_reset_lost;
+    reg  [9:0]      rx_accounted;
     reg  [7:0]      rx_lost_prev;
 
-    wire [RX_W-1:0] rx_term_word = {1'b1, 1'b1, 3'd0, 1'b1, 64'd0};
-    wire [RX_W-1:0] rx_word      = rx_term_owed ? rx_term_word : rx_fifo_data;
+    wire [RX_W-1:0] rx_word = {rx_term_owed | rx_fifo_data[`FS_W], rx_term_owed | rx_fifo_data[`FS_ERROR],
+                               rx_term_owed ? 3'd0 : rx_fifo_data[`FS_BYTES],
+                               rx_term_owed | rx_fifo_data[`FS_LAST], rx_fifo_data[`FS_DATA]};
 
     assign rx_valid      = rx_term_owed | rx_fifo_valid;
     assign rx_fifo_ready = rx_ready & ~rx_term_owed;
@@ -202,8 +203,8 @@ module rgmii_mac (
     wire       rx_fire       = rx_valid & rx_ready;
     wire       rx_first      = rx_fire & ~rx_term_owed & ~rx_in_frame;
     wire       rx_reopen     = rx_fifo_active & ~rx_active_q;
-    reg  [9:0] rx_backlog;
     reg  [2:0] rx_guard;
+    wire [9:0] rx_backlog    = rx_started_seen - rx_accounted;
     wire [9:0] rx_reset_owed = (rx_guard == 3'd1) ? rx_backlog : 10'd0;
     wire [7:0] rx_lost_new   = rx_lost_seen - rx_lost_prev;
 
@@ -212,23 +213,17 @@ module rgmii_mac (
             rx_in_frame    <= 1'b0;
             rx_term_owed   <= 1'b0;
             rx_active_q    <= 1'b0;
-            rx_core_starts <= 10'd0;
-            rx_reset_lost  <= 10'd0;
+            rx_accounted   <= 10'd0;
             rx_lost_prev   <= 8'd0;
-            rx_backlog     <= 10'd0;
             rx_guard       <= 3'd0;
         end else begin
             rx_active_q   <= rx_fifo_active;
-            rx_backlog    <= rx_started_seen - rx_core_starts - rx_reset_lost;
             if (rx_reopen)
                 rx_guard <= 3'd4;
             else if (rx_guard != 3'd0)
                 rx_guard <= rx_guard - 1'b1;
             rx_lost_prev  <= rx_lost_seen;
-            rx_reset_lost <= rx_reset_lost + rx_reset_owed;
-
-            if (rx_first)
-                rx_core_starts <= rx_core_starts + 1'b1;
+            rx_accounted  <= ((rx_guard == 3'd1) ? rx_started_seen : rx_accounted) + {9'd0, rx_first};
 
             if (rx_fire) begin
                 rx_in_frame <= ~rx_last;
@@ -247,9 +242,13 @@ module rgmii_mac (
     wire              tx_wr_valid;
     wire              tx_wr_ready;
     wire              tx_wr_active;
+    wire              tx_fifo_idle;
     wire              tx_move_valid;
     wire              tx_move_ready;
     wire [`FS_W-1:0]  tx_move_data;
+    wire              tx_cross_valid;
+    wire              tx_cross_ready;
+    wire [`FS_W-1:0]  tx_cross_data;
     wire              tx_fifo_valid;
     wire              tx_fifo_ready;
     wire [`FS_W-1:0]  tx_fifo_data;
@@ -261,24 +260,37 @@ module rgmii_mac (
     // block RAM clock-to-out alone is 5.05 ns, most of a 166 MHz period.
     // The start rule counts the words in the crossing FIFO. A TX reset
     // empties both FIFOs.
+    //
+    // While the block RAM FIFO is empty, words go straight into the crossing
+    // FIFO, which saves the three cycles of its write, read and output
+    // register at the start of a frame. Words go into the block RAM only
+    // once the crossing FIFO is full, and the bypass opens again only when
+    // the block RAM FIFO has drained, so the order is kept.
+    wire tx_direct = tx_fifo_idle & tx_cross_ready;
+
     tx_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(9)) u_tx_fifo (
         .clk      (core_clk),
         .arst     (core_rst | tx_rst),
-        .wr_valid (tx_wr_valid),
+        .wr_valid (tx_wr_valid & ~tx_direct),
         .wr_ready (tx_wr_ready),
         .wr_data  ({tx_error, tx_bytes, tx_last, tx_data}),
         .active   (tx_wr_active),
+        .idle     (tx_fifo_idle),
         .rd_valid (tx_move_valid),
         .rd_ready (tx_move_ready),
         .rd_data  (tx_move_data)
     );
 
-    async_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(4)) u_tx_cross (
+    assign tx_move_ready  = tx_cross_ready;
+    assign tx_cross_valid = tx_move_valid | (tx_wr_valid & tx_direct);
+    assign tx_cross_data  = tx_move_valid ? tx_move_data : {tx_error, tx_bytes, tx_last, tx_data};
+
+    async_fifo #(.WIDTH(`FS_W), .DEPTH_LOG2(4), .FAST_READ(2)) u_tx_cross (
         .wr_clk    (core_clk),
         .wr_rst    (core_rst),
-        .wr_valid  (tx_move_valid),
-        .wr_ready  (tx_move_ready),
-        .wr_data   (tx_move_data),
+        .wr_valid  (tx_cross_valid),
+        .wr_ready  (tx_cross_ready),
+        .wr_data   (tx_cross_data),
         .wr_active (),
         .wr_free   (),
         .rd_clk    (tx_clk),
@@ -298,7 +310,7 @@ module rgmii_mac (
     reg  tx_in_frame;
     reg  tx_discarding;
 
-    assign tx_ready    = tx_discarding | tx_wr_ready;
+    assign tx_ready    = tx_discarding | tx_direct | tx_wr_ready;
     assign tx_wr_valid = tx_valid & ~tx_discarding;
 
     wire tx_fire    = tx_valid & tx_ready;
@@ -378,28 +390,55 @@ module rgmii_mac (
     // ------------------------------------------------------------------------
     // Frame completions to the core
     // ------------------------------------------------------------------------
-    // This FIFO is reset by the core reset alone, so a completion in flight
-    // survives a TX reset and the drop count below stays exact.
-    wire        done_valid;
-    wire [1:0]  done_kind;
-    wire [10:0] done_length;
+    // One toggle per completion, with its kind and length held beside it.
+    // Completions are at least 84 tx_clk cycles apart, a whole minimum frame
+    // with preamble and gap, while the core takes the held value four cycles
+    // after the toggle. The toggle is reset by the core reset alone, so a
+    // completion in flight survives a TX reset and the drop count below
+    // stays exact.
+    wire        tx_done_rst;
+    reg         done_toggle;
+    reg  [12:0] done_hold;
 
-    async_fifo #(.WIDTH(13), .DEPTH_LOG2(4)) u_done_fifo (
-        .wr_clk    (tx_clk),
-        .wr_rst    (core_rst),
-        .wr_valid  (status_valid),
-        .wr_ready  (),
-        .wr_data   ({status_kind, status_length}),
-        .wr_active (),
-        .wr_free   (),
-        .rd_clk    (core_clk),
-        .rd_rst    (core_rst),
-        .rd_valid  (done_valid),
-        .rd_ready  (1'b1),
-        .rd_data   ({done_kind, done_length}),
-        .rd_active (),
-        .rd_level  ()
+    reset_sync u_tx_done_reset (
+        .clk     (tx_clk),
+        .arst_in (core_rst),
+        .rst_out (tx_done_rst)
     );
+
+    always @(posedge tx_clk or posedge tx_done_rst) begin
+        if (tx_done_rst)
+            done_toggle <= 1'b0;
+        else if (status_valid)
+            done_toggle <= ~done_toggle;
+    end
+
+    always @(posedge tx_clk)
+        if (status_valid)
+            done_hold <= {status_kind, status_length};
+
+    (* async_reg = "true" *) reg [1:0] sync_done;
+    reg         done_seen;
+    reg         done_valid;
+    reg  [1:0]  done_kind;
+    reg  [10:0] done_length;
+    wire        done_new = sync_done[1] ^ done_seen;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            sync_done  <= 2'b00;
+            done_seen  <= 1'b0;
+            done_valid <= 1'b0;
+        end else begin
+            sync_done  <= {sync_done[0], done_toggle};
+            done_seen  <= sync_done[1];
+            done_valid <= done_new;
+        end
+    end
+
+    always @(posedge core_clk)
+        if (done_new)
+            {done_kind, done_length} <= done_hold;
 
     // ------------------------------------------------------------------------
     // TX reset drops
@@ -408,47 +447,45 @@ module rgmii_mac (
     // the transmitter was lost, and one tx_reset_drop pulse is given for
     // each. The count is taken eight cycles after the FIFO reopens, so that
     // completions still in the crossing are seen. A frame started after the
-    // reopen cannot complete within that time.
-    reg  [9:0] tx_frames_started;
-    reg  [9:0] tx_frames_done;
-    reg  [9:0] tx_frames_dropped;
+    // reopen cannot complete within that time, so the frames started since
+    // the reopen are left out.
+    reg  [9:0] tx_open;
+    reg  [3:0] tx_fresh;
     reg  [9:0] tx_drop_pending;
     reg        tx_active_q;
 
     wire       tx_reopen  = tx_wr_active & ~tx_active_q;
-    reg  [9:0] tx_backlog;
-    reg  [9:0] tx_started_snap;
     reg  [3:0] tx_guard;
-    wire [9:0] tx_owed    = (tx_guard == 4'd1) ? tx_backlog : 10'd0;
-    wire       drop_pulse = (tx_drop_pending != 10'd0);
+    wire       tx_count   = (tx_guard == 4'd1);
+    wire [9:0] tx_owed    = tx_open - {6'd0, tx_fresh};
+    wire [9:0] tx_step    = {{9{done_valid & ~tx_started}}, done_valid ^ tx_started};
+
+    // No pulse is given in the cycle the count is taken, so each register
+    // takes one add
+    wire       drop_pulse = (tx_drop_pending != 10'd0) && !tx_count;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            tx_frames_started <= 10'd0;
-            tx_frames_done    <= 10'd0;
-            tx_frames_dropped <= 10'd0;
-            tx_drop_pending   <= 10'd0;
-            tx_active_q       <= 1'b0;
-            tx_reset_drop     <= 1'b0;
-            tx_backlog        <= 10'd0;
-            tx_started_snap   <= 10'd0;
-            tx_guard          <= 4'd0;
+            tx_open         <= 10'd0;
+            tx_fresh        <= 4'd0;
+            tx_drop_pending <= 10'd0;
+            tx_active_q     <= 1'b0;
+            tx_reset_drop   <= 1'b0;
+            tx_guard        <= 4'd0;
         end else begin
-            tx_active_q       <= tx_wr_active;
-            tx_backlog        <= tx_started_snap - tx_frames_done - tx_frames_dropped;
+            tx_active_q     <= tx_wr_active;
             if (tx_reopen) begin
-                tx_started_snap <= tx_frames_started;
-                tx_guard        <= 4'd8;
-            end else if (tx_guard != 4'd0) begin
-                tx_guard <= tx_guard - 1'b1;
+                tx_fresh <= {3'd0, tx_started};
+                tx_guard <= 4'd8;
+            end else begin
+                if (tx_guard != 4'd0)
+                    tx_guard <= tx_guard - 1'b1;
+                if (tx_started && tx_guard != 4'd0)
+                    tx_fresh <= tx_fresh + 1'b1;
             end
-            tx_reset_drop     <= drop_pulse;
-            tx_frames_dropped <= tx_frames_dropped + tx_owed;
-            tx_drop_pending   <= tx_drop_pending + tx_owed - {9'd0, drop_pulse};
-            if (tx_started)
-                tx_frames_started <= tx_frames_started + 1'b1;
-            if (done_valid)
-                tx_frames_done <= tx_frames_done + 1'b1;
+            tx_reset_drop   <= drop_pulse;
+            tx_open         <= (tx_count ? {6'd0, tx_fresh} : tx_open) + tx_step;
+            tx_drop_pending <= tx_drop_pending + (tx_count ? tx_owed : {10{drop_pulse}});
         end
     end
 
@@ -465,118 +502,157 @@ module rgmii_mac (
     wire [3:0]  rx_word_bytes = rx_trunc ? 4'd0 :
                                 (!rx_last || rx_bytes == 3'd0) ? 4'd8 : {1'b0, rx_bytes};
     wire        rx_end        = rx_fire & rx_last;
-    wire [10:0] rx_cut        = {10'd0, rx_end & rx_trunc} + {3'd0, rx_lost_new} + {1'b0, rx_reset_owed};
-
-    // Events are registered before they are added up
-    reg         rx_end_q;
-    reg         rx_fcs_q;
-    reg  [3:0]  rx_bytes_q;
+    wire        done_good     = done_valid && (done_kind == 2'd0);
     reg  [10:0] rx_cut_q;
-    reg         done_good_q;
-    reg         done_underrun_q;
-    reg  [10:0] done_length_q;
-    reg         drop_q;
 
+    // The cut count adds three terms, so it is registered before it is added up
     always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
-            rx_end_q        <= 1'b0;
-            rx_fcs_q        <= 1'b0;
-            rx_bytes_q      <= 4'd0;
-            rx_cut_q        <= 11'd0;
-            done_good_q     <= 1'b0;
-            done_underrun_q <= 1'b0;
-            done_length_q   <= 11'd0;
-            drop_q          <= 1'b0;
-        end else begin
-            rx_end_q        <= rx_end;
-            rx_fcs_q        <= rx_end & rx_error & ~rx_trunc;
-            rx_bytes_q      <= rx_fire ? rx_word_bytes : 4'd0;
-            rx_cut_q        <= rx_cut;
-            done_good_q     <= done_valid && (done_kind == 2'd0);
-            done_underrun_q <= done_valid && (done_kind == 2'd1);
-            done_length_q   <= (done_valid && done_kind == 2'd0) ? done_length : 11'd0;
-            drop_q          <= tx_reset_drop;
-        end
+        if (core_rst)
+            rx_cut_q <= 11'd0;
+        else
+            rx_cut_q <= {10'd0, rx_end & rx_trunc} + {3'd0, rx_lost_new} + {1'b0, rx_reset_owed};
     end
 
     // ------------------------------------------------------------------------
-    // Pending amounts, counter c = 0 to 7 of the interface
+    // Recent increments, counter c = 0 to 7 of the interface
     // ------------------------------------------------------------------------
-    // A counter waits at most eight sends of about 40 cycles, 320 cycles, for
-    // its turn. 12 bits hold 320 events, 16 bits 320 cycles of bytes or cuts.
-    wire [127:0] count_step = {
-        {15'd0, drop_q},            {15'd0, done_underrun_q},
-        {5'd0, done_length_q},      {15'd0, done_good_q},
-        {5'd0, rx_cut_q},           {15'd0, rx_fcs_q},
-        {12'd0, rx_bytes_q},        {15'd0, rx_end_q}
+    // One counter a cycle in turn moves its recent increments into its
+    // pending amount, so each register holds eight cycles of increments at
+    // most: 64 RX bytes, or a cut count of up to 1,023 frames after an RX
+    // reset plus eight. The counter in turn is cleared as a whole, with the
+    // increment of the cycle taken along into the flush register, so the
+    // clear is the flip-flops' synchronous reset.
+    wire [59:0] count_step = {
+        {11'd0, tx_reset_drop},                 {1'd0, rx_cut_q},
+        {11'd0, rx_end & rx_error & ~rx_trunc}, {8'd0, rx_fire ? rx_word_bytes : 4'd0},
+        {11'd0, rx_end}
     };
 
-    reg  [2:0]   count_scan;
-    reg  [2:0]   count_slot;
-    reg  [4:0]   count_gap;
-    reg          count_waiting;
-    reg          count_pick;
-    reg  [7:0]   count_clear;
-    reg  [127:0] count_pending;
-    reg  [7:0]   count_nonzero;
-
-    // A counter is picked one cycle before it is sent, so the pick and the
-    // clear of the amount sent are registered ahead of the adders.
-    wire         count_pick_next = !count_waiting && count_gap == 5'd0 && count_nonzero[count_scan];
+    reg  [2:0]  count_scan;
+    wire [95:0] count_updated;
 
     genvar c;
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_count
-            localparam WIDTH = (c == 1 || c == 3 || c == 5) ? 16 : 12;
+            if (c < 4 || c == 7) begin : g_add
+                localparam WIDTH = (c == 3) ? 12 : (c == 1) ? 7 : 4;
+                localparam STEP  = (c == 7) ? 4 : c;
 
-            wire [WIDTH-1:0] kept = count_clear[c] ? {WIDTH{1'b0}} : count_pending[c*16 +: WIDTH];
-            wire [WIDTH-1:0] updated = kept + count_step[c*16 +: WIDTH];
+                reg  [WIDTH-1:0] recent;
+                wire [WIDTH-1:0] updated = recent + count_step[STEP*12 +: WIDTH];
 
-            always @(posedge core_clk or posedge core_rst) begin
-                if (core_rst) begin
-                    count_pending[c*16 +: 16] <= 16'd0;
-                    count_nonzero[c]          <= 1'b0;
-                end else begin
-                    count_pending[c*16 +: 16] <= {{(16-WIDTH){1'b0}}, updated};
-                    count_nonzero[c]          <= (updated != {WIDTH{1'b0}});
-                end
+                assign count_updated[c*12 +: 12] = {{(12-WIDTH){1'b0}}, updated};
+
+                always @(posedge core_clk)
+                    if (core_rst || count_scan == c)
+                        recent <= {WIDTH{1'b0}};
+                    else
+                        recent <= updated;
             end
         end
     endgenerate
 
+    // TX completions are 84 tx_clk cycles apart, so the TX counters hold one
+    // completion at most. A flag per counter marks it until its turn, and
+    // the amount is the held completion itself.
+    reg  [2:0]  done_marked;
+    wire        done_under = done_valid && (done_kind == 2'd1);
+    wire [2:0]  done_flags = done_marked | {done_under, done_good, done_good};
+
+    always @(posedge core_clk)
+        if (core_rst)
+            done_marked <= 3'b000;
+        else
+            done_marked <= done_flags & ~{count_scan == 3'd6, count_scan == 3'd5, count_scan == 3'd4};
+
+    assign count_updated[48 +: 36] = {{11'd0, done_flags[2]},
+                                      {1'd0, done_flags[1] ? done_length : 11'd0},
+                                      {11'd0, done_flags[0]}};
+
+    // ------------------------------------------------------------------------
+    // Pending amounts in LUT RAM
+    // ------------------------------------------------------------------------
+    // The read of one counter and the write of the one before share a
+    // cycle. A counter waits at most eight sends of 40 cycles, 320 cycles,
+    // for its turn, and 16 bits hold 320 cycles of any of its increments.
+    // The RAM has no reset, so it reads as zero until every counter has been
+    // written once.
+    reg  [15:0] count_pending [0:7];
+    reg         count_primed;
+    reg         flush_valid;
+    reg  [2:0]  flush_slot;
+    reg  [11:0] flush_recent;
+    reg  [15:0] flush_pending;
+
+    wire [15:0] flush_total   = flush_pending + {4'd0, flush_recent};
+    wire        flush_nonzero = (flush_pending != 16'd0) || (flush_recent != 12'd0);
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            count_scan   <= 3'd0;
+            count_primed <= 1'b0;
+            flush_valid  <= 1'b0;
+            flush_slot   <= 3'd0;
+            flush_recent <= 12'd0;
+        end else begin
+            count_scan   <= count_scan + 3'd1;
+            count_primed <= count_primed || (count_scan == 3'd7);
+            flush_valid  <= 1'b1;
+            flush_slot   <= count_scan;
+            flush_recent <= count_updated[count_scan*12 +: 12];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!count_primed)
+            flush_pending <= 16'd0;
+        else
+            flush_pending <= count_pending[count_scan];
+    end
+
     // ------------------------------------------------------------------------
     // Send one event at a time
     // ------------------------------------------------------------------------
+    // Turns go round robin from the counter after the last one sent, so a
+    // busy counter cannot keep the others waiting.
+    reg  [4:0] count_gap;
+    reg        count_waiting;
+    reg  [2:0] count_next;
+    reg        count_armed;
+
+    wire       count_free = !count_waiting && (count_gap == 5'd0);
+    wire       count_turn = flush_valid && count_free && (count_armed || flush_slot == count_next);
+    wire       count_send = count_turn && flush_nonzero;
+
+    always @(posedge core_clk)
+        if (flush_valid)
+            count_pending[flush_slot] <= count_send ? 16'd0 : flush_total;
+
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            count_scan    <= 3'd0;
-            count_slot    <= 3'd0;
             count_gap     <= 5'd0;
             count_waiting <= 1'b0;
-            count_pick    <= 1'b0;
-            count_clear   <= 8'd0;
+            count_next    <= 3'd0;
+            count_armed   <= 1'b0;
             cnt_valid     <= 1'b0;
             cnt_counter   <= 3'd0;
             cnt_amount    <= 16'd0;
         end else begin
-            count_scan  <= count_scan + 3'd1;
-            count_pick  <= count_pick_next;
-            count_clear <= count_pick_next ? (8'd1 << count_scan) : 8'd0;
-            if (count_pick_next) begin
-                count_slot    <= count_scan;
+            cnt_valid <= count_send;
+            if (count_send) begin
+                cnt_counter   <= flush_slot;
+                cnt_amount    <= flush_total;
                 count_gap     <= SEND_GAP;
                 count_waiting <= 1'b1;
+                count_next    <= flush_slot + 3'd1;
+                count_armed   <= 1'b0;
             end else begin
                 if (count_gap != 5'd0)
                     count_gap <= count_gap - 5'd1;
                 if (cnt_taken)
                     count_waiting <= 1'b0;
-            end
-
-            cnt_valid <= count_pick;
-            if (count_pick) begin
-                cnt_counter <= count_slot;
-                cnt_amount  <= count_pending[count_slot*16 +: 16];
+                if (count_turn)
+                    count_armed <= 1'b1;
             end
         end
     end

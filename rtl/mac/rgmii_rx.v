@@ -93,7 +93,8 @@ module rgmii_rx (
     // ------------------------------------------------------------------------
     // A full word is held until the next byte or the frame end, because only
     // then is it known whether it is the last word. A truncation end marker
-    // waits for space and blocks every data write until it is written.
+    // waits for space and blocks every data write until it is written. Only
+    // the flags of a marker count, so its data is the word register as it is.
     wire flush_word  = commit && word_full && !too_long;
     wire end_word    = frame_end && !dropping && (word_bytes != 4'd0);
     wire data_write  = (flush_word || end_word) && !term_pending;
@@ -101,20 +102,34 @@ module rgmii_rx (
     wire fcs_bad     = (crc != CRC_RESIDUE);
 
     assign fifo_valid = term_pending || data_write;
-    assign fifo_data  = term_pending ?
-        {1'b1, 1'b1, 3'd0, 1'b1, 64'd0} :
-        {1'b0, end_word & (frame_error | fcs_bad), word_bytes[2:0], end_word, word};
+    assign fifo_data  = {term_pending, term_pending | (end_word & (frame_error | fcs_bad)),
+                         term_pending ? 3'd0 : word_bytes[2:0], term_pending | end_word, word};
 
     wire term_done = term_pending && fifo_ready;
+
+    // The CRC and the byte count have no reset of their own. Both are
+    // cleared in S_IDLE and S_PREAMBLE, which every frame passes, so the
+    // flip-flops' synchronous set and reset do it.
+    wire frame_head = (state == S_IDLE) || (state == S_PREAMBLE);
+
+    always @(posedge clk) begin
+        if (frame_head) begin
+            crc         <= 32'hFFFFFFFF;
+            frame_bytes <= 11'd0;
+            at_max      <= 1'b0;
+        end else if (data_byte) begin
+            crc         <= crc_next;
+            frame_bytes <= frame_bytes + 1'b1;
+            at_max      <= (frame_bytes + 1'b1 == MAX_FRAME);
+        end
+    end
     integer lane;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state         <= S_SKIP;
-            crc           <= 32'hFFFFFFFF;
             fcs_delay     <= 32'd0;
             delay_count   <= 3'd0;
-            frame_bytes   <= 11'd0;
             frame_error   <= 1'b0;
             word          <= 64'd0;
             word_bytes    <= 4'd0;
@@ -125,7 +140,6 @@ module rgmii_rx (
             frame_lost    <= 1'b0;
             delay_full    <= 1'b0;
             word_full     <= 1'b0;
-            at_max        <= 1'b0;
         end else begin
             frame_started <= 1'b0;
             frame_lost    <= 1'b0;
@@ -144,11 +158,8 @@ module rgmii_rx (
                         state <= S_PREAMBLE;
                     else
                         state <= S_SKIP;
-                    crc          <= 32'hFFFFFFFF;
                     delay_count  <= 3'd0;
                     delay_full   <= 1'b0;
-                    frame_bytes  <= 11'd0;
-                    at_max       <= 1'b0;
                     word_full    <= 1'b0;
                     frame_error  <= 1'b0;
                     word_bytes   <= 4'd0;
@@ -167,10 +178,7 @@ module rgmii_rx (
 
             // Bytes of the frame
             if (data_byte) begin
-                crc         <= crc_next;
                 fcs_delay   <= {fcs_delay[23:0], rx_byte};
-                frame_bytes <= frame_bytes + 1'b1;
-                at_max      <= (frame_bytes + 1'b1 == MAX_FRAME);
                 if (!delay_full)
                     delay_count <= delay_count + 1'b1;
                 delay_full  <= delay_full || (delay_count == 3'd3);

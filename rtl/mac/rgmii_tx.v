@@ -18,8 +18,8 @@ module rgmii_tx (
     output wire                frame_consumed,
 
     output reg                 status_valid,
-    output reg  [1:0]          status_kind,
-    output reg  [10:0]         status_length,
+    output wire [1:0]          status_kind,
+    output wire [10:0]         status_length,
 
     output wire                rgmii_txc,
     output wire                rgmii_tx_ctl,
@@ -38,24 +38,65 @@ module rgmii_tx (
     localparam [1:0]  KIND_UNDERRUN = 2'd1;
     localparam [1:0]  KIND_ABORT    = 2'd2;
 
-    // A frame starts once four words wait, because the rebuild refills an
-    // egress faster than the line drains it and its longest pause between
-    // turns is shorter than the 320 ns that four words and the preamble last
-    localparam [9:0]  START_WORDS   = 10'd4;
-    localparam [10:0] MIN_PAYLOAD   = 11'd60;
+    // A frame starts once it is whole or the head word and four more wait
+    // (level_ok below, the level counts the head word). The preamble and
+    // those five words last 384 ns, the room left for a pause of the rebuild.
+    // sent_bytes counts only as far as the minimum payload, and pad_more
+    // stays clear once that is reached, so its wrap does no harm.
+    localparam [5:0]  MIN_PAYLOAD   = 6'd60;
     localparam [3:0]  GAP_BYTES     = 4'd12;
+
+    // ------------------------------------------------------------------------
+    // Head word
+    // ------------------------------------------------------------------------
+    // The output register of the crossing FIFO holds the word being sent,
+    // and its bytes are picked from there. A word is read out of the FIFO
+    // in its last byte cycle, so the next one is there for the byte after,
+    // and the read strobe is a flip-flop set one cycle ahead. A last word is
+    // read out in the cycle after its last byte, because its length is known
+    // only once it is at the head.
+    wire              head_valid = fifo_valid;
+    wire [`FS_W-1:0]  head       = fifo_data;
+    wire              head_last  = head[`FS_LAST];
+
+    reg  [2:0]  state;
+    reg  [3:0]  step;
+    reg  [1:0]  popped;
+    reg         read_ahead;
+    reg         read_last;
+
+    // The level tests are spelled out as gates, which keeps them off the
+    // carry chains of a compare
+    wire        level_ok   = (fifo_level[9:3] != 7'd0) || (fifo_level[2] && fifo_level[1:0] != 2'd0);
+    wire        more_words = (fifo_level[9:1] != 9'd0);
+    wire        start_ok   = head_valid && !(|popped) && (frame_ready || level_ok || head_last);
+    wire [2:0]  last_step  = head[`FS_BYTES] - 3'd1;
+    wire        word_end   = (step[2:0] == (head_last ? last_step : 3'd7));
+
+    assign fifo_ready = read_ahead || read_last || (state == T_DISCARD);
+
+    // The frame count and the level lag a read by up to three cycles. A
+    // normal frame leaves the gap between its last read and the next start,
+    // but the last word of a discarded frame is read just before T_IDLE, so
+    // a start waits two cycles after any read.
+    reg consumed_q;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            consumed_q <= 1'b0;
+            popped     <= 2'b00;
+        end else begin
+            consumed_q <= head_valid && fifo_ready && head_last;
+            popped     <= {popped[0], head_valid && fifo_ready};
+        end
+    end
+
+    assign frame_consumed = consumed_q;
 
     // ------------------------------------------------------------------------
     // Frame state
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
-    reg  [3:0]  step;
-    reg  [63:0] shift;
-    reg  [3:0]  word_bytes;
-    reg         word_end;
-    reg         word_last;
-    reg         word_error;
-    reg  [10:0] sent_bytes;
+    reg  [5:0]  sent_bytes;
     reg         pad_more;
     reg  [10:0] data_bytes;
     reg  [31:0] crc;
@@ -70,136 +111,85 @@ module rgmii_tx (
     reg         out_feed;
     reg         out_fcs;
 
-    wire [7:0]  out_byte_next = (state == T_PAD) ? 8'h00 : shift[63:56];
+    wire [7:0]  head_byte = head[63 - 8 * step[2:0] -: 8];
 
-    // ------------------------------------------------------------------------
-    // Prefetch word
-    // ------------------------------------------------------------------------
-    // One word is held ahead of the transmitter, so the FIFO read strobe is a
-    // flip-flop. A word lasts eight cycles, which covers the two-cycle refill.
-    reg              next_valid;
-    reg [`FS_W-1:0]  next_word;
-
-    wire [3:0]  next_bytes   = (next_word[`FS_BYTES] == 3'd0) ? 4'd8 : {1'b0, next_word[`FS_BYTES]};
-    reg         level_ok;
-    wire        start_ok     = next_valid && (frame_ready || level_ok || next_word[`FS_LAST]);
-    wire        word_done    = (state == T_DATA) && word_end;
-    wire        load_first   = (state == T_PREAMBLE) && (step == 4'd7);
-    wire        load_next    = word_done && !word_last && next_valid;
-    wire        discard_take = (state == T_DISCARD) && next_valid;
-    wire        take         = load_first || load_next || discard_take;
-
-    assign fifo_ready = ~next_valid;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            next_valid <= 1'b0;
-            next_word  <= {`FS_W{1'b0}};
-        end else if (!fifo_active) begin
-            next_valid <= 1'b0;
-        end else if (fifo_valid && !next_valid) begin
-            next_valid <= 1'b1;
-            next_word  <= fifo_data;
-        end else if (take) begin
-            next_valid <= 1'b0;
+    // The byte counts have no reset of their own. They are cleared in
+    // T_IDLE, which every frame passes, by the flip-flops' synchronous reset.
+    always @(posedge clk) begin
+        if (state == T_IDLE) begin
+            sent_bytes <= 6'd0;
+            data_bytes <= 11'd0;
+        end else if (state == T_DATA) begin
+            sent_bytes <= sent_bytes + 1'b1;
+            data_bytes <= data_bytes + 1'b1;
+        end else if (state == T_PAD) begin
+            sent_bytes <= sent_bytes + 1'b1;
         end
     end
 
-    // Start and frame counting flags are registered. They lag by a cycle,
-    // which the 16-cycle gap before the next start covers.
-    reg consumed_q;
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            consumed_q <= 1'b0;
-            level_ok   <= 1'b0;
+            state      <= T_GAP;
+            step       <= 4'd0;
+            read_ahead <= 1'b0;
+            read_last  <= 1'b0;
+            pad_more   <= 1'b1;
+            abort      <= 1'b0;
+            underrun   <= 1'b0;
+            fifo_lost  <= 1'b0;
+            out_byte   <= 8'd0;
+            out_en     <= 1'b0;
+            out_er     <= 1'b0;
+            out_feed   <= 1'b0;
+            out_fcs    <= 1'b0;
+            frame_sent <= 1'b0;
         end else begin
-            consumed_q <= fifo_valid && !next_valid && fifo_data[`FS_LAST];
-            level_ok   <= (fifo_level >= START_WORDS);
-        end
-    end
-
-    assign frame_consumed = consumed_q;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            state         <= T_GAP;
-            step          <= 4'd0;
-            shift         <= 64'd0;
-            word_bytes    <= 4'd8;
-            word_end      <= 1'b0;
-            word_last     <= 1'b0;
-            word_error    <= 1'b0;
-            sent_bytes    <= 11'd0;
-            pad_more      <= 1'b1;
-            data_bytes    <= 11'd0;
-            abort         <= 1'b0;
-            underrun      <= 1'b0;
-            fifo_lost     <= 1'b0;
-            out_byte      <= 8'd0;
-            out_en        <= 1'b0;
-            out_er        <= 1'b0;
-            out_feed      <= 1'b0;
-            out_fcs       <= 1'b0;
-            frame_sent    <= 1'b0;
-            status_kind   <= KIND_GOOD;
-            status_length <= 11'd0;
-        end else begin
-            frame_sent   <= 1'b0;
-            out_feed     <= (state == T_DATA) || (state == T_PAD);
-            out_fcs      <= (state == T_FCS);
+            frame_sent <= 1'b0;
+            read_ahead <= 1'b0;
+            read_last  <= 1'b0;
+            out_feed   <= (state == T_DATA) || (state == T_PAD);
+            out_fcs    <= (state == T_FCS);
 
             case (state)
                 T_IDLE: begin
                     out_en     <= 1'b0;
                     out_er     <= 1'b0;
                     step       <= 4'd0;
-                    sent_bytes <= 11'd0;
                     pad_more   <= 1'b1;
-                    data_bytes <= 11'd0;
                     abort      <= 1'b0;
                     underrun   <= 1'b0;
                     fifo_lost  <= 1'b0;
-                    if (start_ok)
-                        state <= T_PREAMBLE;
+                    if (start_ok) begin
+                        out_en   <= 1'b1;
+                        out_byte <= 8'h55;
+                        step     <= 4'd1;
+                        state    <= T_PREAMBLE;
+                    end
                 end
 
-                // Preamble and SFD, first word loaded with the SFD
+                // Rest of the preamble and SFD
                 T_PREAMBLE: begin
                     out_en   <= 1'b1;
                     out_byte <= (step == 4'd7) ? 8'hD5 : 8'h55;
                     step     <= step + 1'b1;
-                    if (load_first) begin
-                        shift      <= next_word[`FS_DATA];
-                        word_bytes <= next_bytes;
-                        word_end   <= (next_bytes == 4'd1);
-                        word_last  <= next_word[`FS_LAST];
-                        word_error <= next_word[`FS_ERROR];
-                        step       <= 4'd0;
-                        state      <= T_DATA;
+                    if (step == 4'd7) begin
+                        step  <= 4'd0;
+                        state <= T_DATA;
                     end
                 end
 
                 T_DATA: begin
-                    out_byte   <= out_byte_next;
-                    shift      <= {shift[55:0], 8'd0};
+                    out_byte   <= head_byte;
                     step       <= step + 1'b1;
-                    sent_bytes <= sent_bytes + 1'b1;
-                    pad_more   <= (sent_bytes + 11'd2 < MIN_PAYLOAD);
-                    data_bytes <= data_bytes + 1'b1;
-                    word_end   <= (step + 4'd2 == word_bytes);
-                    if (word_done) begin
+                    pad_more   <= pad_more && (sent_bytes + 6'd2 < MIN_PAYLOAD);
+                    read_ahead <= (step == 4'd6) && !head_last;
+                    if (word_end) begin
                         step <= 4'd0;
-                        if (word_last) begin
-                            abort <= word_error;
-                            state <= pad_more ? T_PAD : T_FCS;
-                        end else if (next_valid) begin
-                            shift      <= next_word[`FS_DATA];
-                            word_bytes <= next_bytes;
-                            word_end   <= (next_bytes == 4'd1);
-                            word_last  <= next_word[`FS_LAST];
-                            word_error <= next_word[`FS_ERROR];
-                        end else begin
+                        if (head_last) begin
+                            read_last <= 1'b1;
+                            abort     <= head[`FS_ERROR];
+                            state     <= pad_more ? T_PAD : T_FCS;
+                        end else if (!more_words || fifo_lost) begin
                             // Underrun: end the frame at once with a bad FCS
                             abort    <= 1'b1;
                             underrun <= 1'b1;
@@ -209,9 +199,8 @@ module rgmii_tx (
                 end
 
                 T_PAD: begin
-                    out_byte   <= out_byte_next;
-                    sent_bytes <= sent_bytes + 1'b1;
-                    pad_more   <= (sent_bytes + 11'd2 < MIN_PAYLOAD);
+                    out_byte  <= 8'h00;
+                    pad_more  <= pad_more && (sent_bytes + 6'd2 < MIN_PAYLOAD);
                     if (!pad_more)
                         state <= T_FCS;
                 end
@@ -222,20 +211,19 @@ module rgmii_tx (
                     out_er   <= abort;
                     step     <= step + 1'b1;
                     if (step == 4'd3) begin
-                        step          <= 4'd0;
-                        state         <= T_GAP;
-                        frame_sent    <= 1'b1;
-                        status_kind   <= underrun ? KIND_UNDERRUN : abort ? KIND_ABORT : KIND_GOOD;
-                        status_length <= data_bytes;
+                        step       <= 4'd0;
+                        state      <= T_GAP;
+                        frame_sent <= 1'b1;
                     end
                 end
 
-                // The pass through T_IDLE is the last idle byte of the gap
+                // The first preamble byte leaves from T_IDLE, so the gap
+                // counts all its bytes here
                 T_GAP: begin
                     out_en <= 1'b0;
                     out_er <= 1'b0;
                     step   <= step + 1'b1;
-                    if (step == GAP_BYTES - 4'd2) begin
+                    if (step == GAP_BYTES - 4'd1) begin
                         step  <= 4'd0;
                         state <= (underrun && !fifo_lost) ? T_DISCARD : T_IDLE;
                     end
@@ -243,7 +231,7 @@ module rgmii_tx (
 
                 // Rest of an underrun frame
                 default: begin
-                    if ((discard_take && next_word[`FS_LAST]) || !fifo_active)
+                    if ((head_valid && head_last) || !fifo_active)
                         state <= T_IDLE;
                 end
             endcase
@@ -271,17 +259,20 @@ module rgmii_tx (
         .crc_out (crc_next)
     );
 
+    // The CRC has no reset of its own. It is set in T_IDLE, which every
+    // frame passes after reset, so the flip-flop's synchronous set does it.
+    always @(posedge clk)
+        if (state == T_IDLE)
+            crc <= 32'hFFFFFFFF;
+        else if (out_feed)
+            crc <= crc_next;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            crc     <= 32'hFFFFFFFF;
             tx_byte <= 8'd0;
             tx_en   <= 1'b0;
             tx_er   <= 1'b0;
         end else begin
-            if (state == T_IDLE)
-                crc <= 32'hFFFFFFFF;
-            else if (out_feed)
-                crc <= crc_next;
             tx_byte <= out_fcs ? (fcs_byte ^ {8{~out_er}}) : out_byte;
             tx_en   <= out_en;
             tx_er   <= out_er;
@@ -291,6 +282,11 @@ module rgmii_tx (
     // ------------------------------------------------------------------------
     // Completion
     // ------------------------------------------------------------------------
+    // The kind and length stay unchanged from the last FCS slot through the
+    // gap, well past the completion pulse.
+    assign status_kind   = underrun ? KIND_UNDERRUN : abort ? KIND_ABORT : KIND_GOOD;
+    assign status_length = data_bytes;
+
     // The completion is given once the last FCS byte has left the output
     // register, two cycles after its slot. A TX reset before then cuts the
     // frame on the wire, and it must count as lost rather than as sent.

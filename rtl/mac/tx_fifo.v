@@ -13,6 +13,7 @@ module tx_fifo #(
     output wire              wr_ready,
     input  wire [WIDTH-1:0]  wr_data,
     output reg               active,
+    output wire              idle,
 
     output wire              rd_valid,
     input  wire              rd_ready,
@@ -45,12 +46,13 @@ module tx_fifo #(
     // ------------------------------------------------------------------------
     // Pointers and flags
     // ------------------------------------------------------------------------
-    // Full and empty are registered from the next fill count. A word is read
-    // from the RAM one cycle after its write at the earliest, so a read never
-    // meets a write to the same word.
-    reg  [DEPTH_LOG2-1:0] wr_addr;
-    reg  [DEPTH_LOG2-1:0] rd_addr;
-    reg  [PTR_W-1:0]      fill;
+    // The pointers carry one bit above the address. Full and empty are
+    // registered, and both compares are formed from the pointers alone, so
+    // the handshakes only select between them. A word is read from the RAM
+    // one cycle after its write at the earliest, so a read never meets a
+    // write to the same word.
+    reg  [PTR_W-1:0]      wr_ptr;
+    reg  [PTR_W-1:0]      rd_ptr;
     reg                   full;
     reg                   empty;
 
@@ -65,29 +67,36 @@ module tx_fifo #(
     wire                  out_load  = ram_valid & out_free;
     wire                  ram_free  = ~ram_valid | out_load;
     wire                  ram_read  = ram_free & ~empty & active;
-    wire [PTR_W-1:0]      fill_next = fill + {{DEPTH_LOG2{1'b0}}, wr_fire} - {{DEPTH_LOG2{1'b0}}, ram_read};
+    wire [PTR_W-1:0]      wr_ptr_1  = wr_ptr + 1'b1;
+    wire [PTR_W-1:0]      rd_ptr_1  = rd_ptr + 1'b1;
+    wire                  fill_up   = (wr_ptr_1 == (rd_ptr ^ DEPTH));
+    wire                  drain_out = (wr_ptr == rd_ptr_1);
 
     assign wr_ready = active & ~full;
+    assign idle     = empty & ~ram_valid & ~out_valid;
     assign rd_valid = out_valid;
     assign rd_data  = out_data;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            wr_addr   <= {DEPTH_LOG2{1'b0}};
-            rd_addr   <= {DEPTH_LOG2{1'b0}};
-            fill      <= {PTR_W{1'b0}};
+            wr_ptr    <= {PTR_W{1'b0}};
+            rd_ptr    <= {PTR_W{1'b0}};
             full      <= 1'b0;
             empty     <= 1'b1;
             ram_valid <= 1'b0;
             out_valid <= 1'b0;
         end else begin
             if (wr_fire)
-                wr_addr <= wr_addr + 1'b1;
+                wr_ptr <= wr_ptr_1;
             if (ram_read)
-                rd_addr <= rd_addr + 1'b1;
-            fill  <= fill_next;
-            full  <= (fill_next == DEPTH);
-            empty <= (fill_next == {PTR_W{1'b0}});
+                rd_ptr <= rd_ptr_1;
+            if (wr_fire && !ram_read) begin
+                full  <= fill_up;
+                empty <= 1'b0;
+            end else if (ram_read && !wr_fire) begin
+                full  <= 1'b0;
+                empty <= drain_out;
+            end
 
             if (ram_read)
                 ram_valid <= 1'b1;
@@ -111,9 +120,9 @@ module tx_fifo #(
 
     always @(posedge clk) begin
         if (wr_fire)
-            mem[wr_addr] <= wr_data;
+            mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
         if (ram_read)
-            ram_data <= mem[rd_addr];
+            ram_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
     end
 
     always @(posedge clk) begin

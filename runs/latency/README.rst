@@ -130,3 +130,46 @@ exception request crossing with a fast read, which would save one
 ``sram_clk`` cycle, was not tried, because it can only be timed in the full
 design, which does not route. No case other than ``latency`` has a stage
 split.
+
+6 TX Stage
+==========
+
+The stage from the first TX word to the first preamble byte was traced cycle
+by cycle in a simulation of the two register slices and ``rgmii_mac`` alone
+(Verilator, words at one per ``core_clk`` cycle). At 8647350 it took 140 ns
+there: 20 ns in the slices, 30 ns through the write, block RAM read and
+output register of the TX FIFO before the crossing FIFO, 30 ns for the
+further words of the start rule, and eight ``tx_clk`` registers from the
+write pointer to the pin (two synchronizer stages, the level register, a
+registered level test, the step out of ``T_IDLE``, the first preamble byte,
+the TX byte register and the output DDR register). The start rule itself was
+not the cause.
+
+The MAC now writes words straight into the crossing FIFO while the TX FIFO
+is empty, tests the start rule on the level register itself, and sends the
+first preamble byte from ``T_IDLE``, which saves three ``core_clk`` and two
+``tx_clk`` cycles. The start rule is unchanged (the word at the head and
+four more), and the inter-frame gap is still 12 bytes. The figures are given
+in the following table, from ``make latency-stages`` on 8647350 and on the
+working tree on it.
+
+===================== ======================== ========================
+TX stage              8647350                  working tree
+                      worst / mean / max (ns)  worst / mean / max (ns)
+===================== ======================== ========================
+upstream, minimum     135.0 / 132.3 / 135.0    103.0 / 105.3 / 109.0
+upstream, 1518 bytes  151.0 / 148.0 / 151.0    103.0 / 105.0 / 107.0
+downstream, minimum   151.0 / 147.4 / 153.0    103.0 / 105.8 / 109.0
+downstream, 1518      151.0 / 147.0 / 151.0    103.0 / 104.3 / 107.0
+bytes
+===================== ======================== ========================
+
+Frames above 2 us fall from 2 to 0, and the worst frame takes 1,988.7 ns
+(upstream, 1518 bytes) against 2,044.7 ns. The case passes::
+
+    latency, last byte in to first byte out: 72 frames, mean 1720.9 ns, worst 1988.7 ns (line 1543)
+    case latency.vec: 507 passed, 0 failed
+
+The margin under 2 us is 11 ns, and the 1.6 us budget is still not met. The
+start rule was not shortened, so no new underrun case was run. The RGMII
+output timing with real ODDRX1F cells was not part of these runs.

@@ -18,22 +18,21 @@ import sys
 # Part of an instance path or a register name, first match wins
 PARTS = [
     ("RX receiver",     r"u_rx(\.|$)|rgmii_rx"),
-    ("RX core side",    r"rx_(in_frame|term_owed|active_q|core_starts|reset_lost|lost_prev|"
+    ("RX core side",    r"rx_(in_frame|term_owed|active_q|accounted|lost_prev|"
                         r"backlog|guard)$|rx_(valid|data|last|bytes|error|trunc)$"),
     ("TX transmitter",  r"u_tx(\.|$)|rgmii_tx"),
-    ("TX core side",    r"tx_(in_frame|discarding|frames_consumed|frame_ready|frames_started|"
-                        r"frames_done|frames_dropped|drop_pending|active_q|reset_drop|backlog|"
-                        r"started_snap|guard|ready)$"),
+    ("TX core side",    r"tx_(in_frame|discarding|frames_consumed|frame_ready|open|fresh|"
+                        r"drop_pending|active_q|reset_drop|backlog|guard|ready)$"),
     ("RX FIFO",         r"u_rx_fifo(\.|$)|rx_put_|rx_room$"),
     ("TX FIFO",         r"u_tx_fifo(\.|$)"),
     ("TX crossing FIFO", r"u_tx_cross(\.|$)"),
-    ("Completion FIFO", r"u_done_fifo(\.|$)"),
+    ("Completion crossing", r"u_tx_done_reset(\.|$)|done_(toggle|hold|seen|valid|kind|length)$|"
+                        r"sync_done$"),
     ("Crossings",       r"u_(rx_started|rx_lost|tx_frames|rx_count_reset|tx_pair_reset|"
                         r"core_tx_pair_reset)(\.|$)"),
     ("Port counters",   r"(rx_frames|rx_octets|rx_fcs_errors|rx_truncated|tx_frames|tx_octets|"
-                        r"tx_underruns|tx_reset_drops|rx_end_q|rx_fcs_q|rx_bytes_q|rx_cut_q|"
-                        r"done_good_q|done_underrun_q|done_length_q|drop_q|cnt_value)$|"
-                        r"count_|cnt_"),
+                        r"tx_underruns|tx_reset_drops|rx_cut_q|cnt_value)$|"
+                        r"count_|cnt_|flush_|g_count\[|done_marked$"),
 ]
 
 TAG = "part:"
@@ -69,11 +68,24 @@ def tag(args):
         design = json.load(handle)
     module = design["modules"][args.top]
 
+    # Registers declared inside a generate block keep its scope in their name
     names = collections.defaultdict(list)
     for name, net in module["netnames"].items():
-        if not net["hide_name"] and "." not in name:
+        if not net["hide_name"] and ("." not in name or name.startswith("g_")):
             for bit in net["bits"]:
                 names[bit].append(name)
+
+    # proc leaves registers for the write port of a memory written in a
+    # clocked block, which have no name and drive nothing. Synthesis removes
+    # them, and the memory is counted by its own name.
+    driven = set()
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                driven.update(bits)
+    for port in module["ports"].values():
+        if port["direction"] == "output":
+            driven.update(port["bits"])
 
     missing = []
     commands = []
@@ -84,6 +96,8 @@ def tag(args):
         if not owner:
             wires = sorted({wire for bit in cell["connections"]["Q"] for wire in names[bit]})
             owner = wires[0] if wires else ""
+        if not owner and not set(cell["connections"]["Q"]) & driven:
+            continue
         part = part_of(owner)
         if part is None:
             missing.append(f"{name} ({owner or 'no name'})")

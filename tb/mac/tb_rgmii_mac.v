@@ -659,6 +659,53 @@ module tb_rgmii_mac;
     end
 
     // ========================================================================
+    // Counter delay
+    // ========================================================================
+    // Every increment must reach the bank within eight sends of 40 cycles
+    // and the few cycles of the MAC's own pipeline. The counts the checkers
+    // hold are kept for that long, and the bank must have caught up with the
+    // oldest of them. The truncated counter is left out, because its RX
+    // reset share is only known within a range.
+    localparam AGE_LIMIT = 336;
+
+    integer age_history [0:8*AGE_LIMIT-1];
+    integer age_now [0:7];
+    integer age_at = 0;
+    integer age_cycles = 0;
+    integer age_worst = 0;
+    integer age_counter;
+    integer age_back;
+
+    always @(posedge core_clk) begin
+        age_now[0] = rx_frames_got;
+        age_now[1] = rx_octets_got;
+        age_now[2] = rx_errors_got;
+        age_now[3] = 0;
+        age_now[4] = tx_good_seen;
+        age_now[5] = tx_octets_seen;
+        age_now[6] = tx_underrun_seen;
+        age_now[7] = tx_drop_pulses;
+        for (age_counter = 0; age_counter < 8; age_counter = age_counter + 1) begin
+            if (age_counter != 3 && age_cycles >= AGE_LIMIT &&
+                counter[age_counter] < age_history[age_counter * AGE_LIMIT + age_at]) begin
+                $display("       counter %0d at %0d, %0d expected %0d cycles ago", age_counter,
+                         counter[age_counter], age_history[age_counter * AGE_LIMIT + age_at], AGE_LIMIT);
+                fail("port counter increment older than the send bound");
+            end
+            // Age of the oldest increment still missing, for the summary
+            for (age_back = 0; age_back < AGE_LIMIT && age_counter != 3 &&
+                 counter[age_counter] >= age_history[age_counter * AGE_LIMIT + (age_at + age_back) % AGE_LIMIT];
+                 age_back = age_back + 1)
+                ;
+            if (age_counter != 3 && age_cycles >= AGE_LIMIT && age_back < AGE_LIMIT && AGE_LIMIT - age_back > age_worst)
+                age_worst = AGE_LIMIT - age_back;
+            age_history[age_counter * AGE_LIMIT + age_at] = age_now[age_counter];
+        end
+        age_at = (age_at + 1) % AGE_LIMIT;
+        age_cycles = age_cycles + 1;
+    end
+
+    // ========================================================================
     // Sequence
     // ========================================================================
     task pulse_rx_reset;
@@ -791,6 +838,7 @@ module tb_rgmii_mac;
         $display("TX written %0d good %0d aborted %0d underrun %0d cut %0d skipped %0d drops %0d, counters %0d %0d %0d %0d",
                  tx_written, tx_good_seen, tx_abort_seen, tx_underrun_seen, tx_cut_seen, tx_skipped,
                  tx_drop_pulses, counter[4], counter[5], counter[6], counter[7]);
+        $display("Counter increments reached the bank within %0d cycles", age_worst);
         if (errors == 0)
             $display("PASS");
         else
