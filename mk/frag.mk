@@ -55,7 +55,9 @@ FRAG_TRACKER_MUTANTS := \
     's/if (match \&\& live)/if (match \&\& decided)/' \
     's/next_pending = checked \&\& state == ST_PENDING;/next_pending = state == ST_PENDING;/' \
     's/reason == `DROP_LOOKUP_LOST || reason == `DROP_TOO_BIG;/reason == `DROP_TOO_BIG;/' \
-    's/IDLE_TICKS  = 8'"'"'d99;/IDLE_TICKS  = 8'"'"'d97;/'
+    's/IDLE_TICKS  = 8'"'"'d99;/IDLE_TICKS  = 8'"'"'d97;/' \
+    's/low_w_new  <= s2_tag\[7:0\] == alloc_number;/low_w_new  <= 1'"'"'b1;/' \
+    's/key_tag\[34:0\] ^ {27'"'"'d0, key_tag\[42:35\]}/key_tag[34:0]/'
 FRAG_ADMISSION_MUTANTS := \
     's/look_follow                ? {port_service\[look_fixed\], look_fixed} :/1'"'"'b0 ? 3'"'"'d0 :/' \
     's/reason = snap_follow ? `DROP_FRAG_FOLLOW : snap_result;/reason = snap_result;/' \
