@@ -371,6 +371,12 @@ rel_b_start       in    9
 (``rd_en, rd_addr[10:0], rd_data[63:0]``) whose data appear two cycles after
 the address.
 
+The word index and the ring start of the next word of every port are held
+per port and advanced at its grant, so the snoop fields are taken from
+registers through the port select. The snoop port and word are reset with
+``sn_valid``, which keeps them apart from the buffer write registers in
+synthesis, so that each copy is placed beside its own loads.
+
 4.3 header_parser
 -----------------
 
@@ -410,6 +416,18 @@ registered word (``hs_wr_data``). A frame whose last word follows word 12 in
 the next cycle has its verdict formed before the last compare, so that
 compare is applied to the registered record, where a mismatch replaces the
 verdict with ``DROP_MALFORMED`` (``late_*``).
+
+The running sum of a port is cleared where it is stored, after the first word
+of a frame and after the word ahead of a restart, and the restart is decided
+one word early, so the word loop reads the stored pair without a clear.
+Downstream the pair after word 3 is kept apart for the IPv4 header check,
+which is made for every port ahead of the port select and, like the late
+compare, is applied to the registered record. The word compares of the byte
+mask and of the IP length test for the next word of a port are made one word
+ahead and kept per port. Downstream the end mark is written at word 2, so the
+flags for word 3 are taken from the total length there. The record carries
+the address part of the flow hash, and the port bytes are folded in behind
+the record register.
 
 4.4 admission
 -------------
@@ -507,6 +525,20 @@ builder does not wait for ``req_ready``, because the issue rule leaves at least
 progress owe, so the FIFO never fills while it is active. While ``req_active`` is low the FIFO is empty, so no
 message is started and the remaining beats of a message in progress are not
 written. The lookup side never receives part of a message.
+
+The command queue is a 16-row LUT RAM that holds at most eight commands, so
+the row at the write pointer is never queued and is written on every cycle,
+and only the pointer waits for the issue test. A command is queued without
+its epoch. Every command left in the queue belongs to the current epoch
+(4.4.3), so the builder joins the epoch register to it at the read.
+
+A record is written into its descriptor queue a cycle after it arrives, from
+registers, and the decision counts the row from the following cycle. A
+frame with a lookup result is decided after the result, which takes longer,
+so only a frame decided without one (no lookup, or lookup lost) is decided a
+cycle later. The full flag of
+the arriving record's port is selected into the input register from the
+flags as they will be, so the queue and issue logic start from registers.
 
 4.4.3 Lookup loss
 ~~~~~~~~~~~~~~~~~

@@ -42,13 +42,17 @@ mutants-corein:
 	$(PYTHON) tb/corein/mutants.py $(COREIN_BUILD)/mutants $(COREIN_BUILD)
 
 # -----------------------------------------------------------------------------
-# Out-of-context synthesis and place and route, one pipeline per direction
+# Out-of-context synthesis and place and route, one pipeline per direction.
+# The placer seeds of one direction run side by side, and every seed must
+# report its Fmax and meet the target.
 # -----------------------------------------------------------------------------
-COREIN_FREQ ?= 133
-COREIN_PNR_SEED ?= 1
+COREIN_FREQ      ?= 133
+COREIN_PNR_SEED  ?= 1
+COREIN_OOC_SEEDS ?= $(COREIN_PNR_SEED)
 
 ooc-corein:
 	@mkdir -p $(COREIN_BUILD)/ooc
+	@rm -f $(COREIN_BUILD)/ooc/*.rc $(COREIN_BUILD)/ooc/pnr_*.log
 	status=0; for d in 0 1; do \
 	  yosys -q -l $(COREIN_BUILD)/ooc/synth_d$$d.log -p "read_verilog -Irtl/include \
 	    $(COREIN_RTL) syn/corein/corein_ooc.v; chparam -set DIRECTION $$d corein_ooc; \
@@ -57,9 +61,16 @@ ooc-corein:
 	  yosys -q -p "read_verilog -Irtl/include $(COREIN_RTL) syn/corein/corein_ooc.v; \
 	    chparam -set DIRECTION $$d corein_ooc; synth_ecp5 -noflatten -top corein_ooc; \
 	    tee -o $(COREIN_BUILD)/ooc/units_d$$d.txt stat" || exit 1; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	    --json $(COREIN_BUILD)/ooc/corein_d$$d.json --freq $(COREIN_FREQ) --seed $(COREIN_PNR_SEED) \
-	    --report $(COREIN_BUILD)/ooc/report_d$$d.json --log $(COREIN_BUILD)/ooc/pnr_d$$d.log \
-	    > /dev/null 2>&1 || status=1; \
-	  grep "Max frequency for clock" $(COREIN_BUILD)/ooc/pnr_d$$d.log | tail -1 || status=1; \
-	done; exit $$status
+	  for s in $(COREIN_OOC_SEEDS); do \
+	    ( nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+	        --json $(COREIN_BUILD)/ooc/corein_d$$d.json --freq $(COREIN_FREQ) --seed $$s \
+	        --report $(COREIN_BUILD)/ooc/report_d$${d}_s$$s.json --log $(COREIN_BUILD)/ooc/pnr_d$${d}_s$$s.log \
+	        > /dev/null 2>&1; echo $$? > $(COREIN_BUILD)/ooc/pnr_d$${d}_s$$s.rc ) & \
+	  done; wait; \
+	done; \
+	for d in 0 1; do for s in $(COREIN_OOC_SEEDS); do \
+	  line=$$(grep "Max frequency for clock" $(COREIN_BUILD)/ooc/pnr_d$${d}_s$$s.log 2>/dev/null | tail -1); \
+	  [ -n "$$line" ] || { line="no Fmax reported"; status=1; }; \
+	  [ "$$(cat $(COREIN_BUILD)/ooc/pnr_d$${d}_s$$s.rc 2>/dev/null)" = 0 ] || status=1; \
+	  echo "direction $$d seed $$s: $${line#*: }"; \
+	done; done; exit $$status

@@ -167,6 +167,8 @@ module admission #(
     reg [15:0]          l4_sum_in;
     reg [3:0]           desc_hot_in;
     reg                 desc_lookup_in;
+    reg                 desc_first_in;
+    reg                 desc_full_in;
     reg                 free_ok;
 
     always @(posedge clk or posedge rst)
@@ -186,6 +188,7 @@ module admission #(
         desc_data_in   <= desc_data;
         desc_hot_in    <= 4'd1 << desc_data[`PREC_PORT];
         desc_lookup_in <= desc_data[`PREC_VERDICT] == `V_TRANSLATE;
+        desc_first_in  <= desc_data[`PREC_TRACK] == `TRK_FIRST;
         end_port_in    <= end_port;
         end_start_in   <= end_start;
         end_len_in     <= end_len;
@@ -210,10 +213,17 @@ module admission #(
     reg  [DESC_LOG:0] desc_rd [0:3];
     reg  [5:0]        seq     [0:3];
 
-    // queue full flags are registered, so the descriptor port only selects one
+    // The full flag of the arriving record's port is selected into the input
+    // register from the flags as they will be (desc_full_in), so the queue
+    // logic starts from flops.
     reg  [3:0] desc_full_flag;
-    wire [3:0] desc_push_port = {4{desc_valid_in}} & desc_hot_in & ~desc_full_flag;
-    wire desc_full  = |(desc_hot_in & desc_full_flag);
+    wire [3:0] desc_full_next;
+
+    always @(posedge clk)
+        desc_full_in <= desc_full_next[desc_data[`PREC_PORT]];
+
+    wire [3:0] desc_push_port = {4{desc_valid_in && !desc_full_in}} & desc_hot_in;
+    wire desc_full  = desc_full_in;
     wire desc_push  = |desc_push_port;
 
     wire [3:0] desc_last_row;
@@ -230,7 +240,7 @@ module admission #(
     // builder never meets a full FIFO.
     // An inactive FIFO reports no free beats, so a frame that arrives while
     // the lookup side is in reset is lost.
-    reg  [2:0] cmd_wr, cmd_rd;
+    reg  [3:0] cmd_wr, cmd_rd;
     reg  [3:0] cmd_count;
     reg        cmd_full, cmd_empty;
 
@@ -239,14 +249,21 @@ module admission #(
 
     wire [7:0] desc_tag = {desc_port, seq[desc_port]};
 
-    wire [CMD_W-1:0] command = {desc_data_in[`PREC_PORT_CHECK], desc_data_in[`PREC_LOOKUP_PORT],
-                                epoch_next, desc_tag, desc_data_in[`PREC_SLOT]};
+    // A command is queued without its epoch. A bump drops every queued
+    // command but the one written in its cycle, which takes the new epoch,
+    // so each command that is read belongs to the current epoch, and the
+    // epoch register is joined to it at the read.
+    wire [CMD_W-5:0] command = {desc_data_in[`PREC_PORT_CHECK], desc_data_in[`PREC_LOOKUP_PORT],
+                                desc_tag, desc_data_in[`PREC_SLOT]};
 
-    reg [CMD_W-1:0] cmd_mem [0:7];
+    // The queue holds at most eight commands in sixteen rows, so the row at
+    // cmd_wr is never queued and is written on every cycle. Only the pointer
+    // waits for desc_issue, which keeps the issue test off the row enables.
+    (* ram_style = "distributed" *)
+    reg [CMD_W-5:0] cmd_mem [0:15];
 
     always @(posedge clk)
-        if (desc_issue)
-            cmd_mem[cmd_wr] <= command;
+        cmd_mem[cmd_wr] <= command;
 
     // ------------------------------------------------------------------------
     // Request builder
@@ -260,9 +277,10 @@ module admission #(
     reg        step_first, step_last;
     reg [36:0] step_header;
 
-    wire [CMD_W-1:0] cmd_head = cmd_mem[cmd_rd];
-    wire build_load = !cmd_empty && req_active && !epoch_bump
-                      && (!hs_rd_en || step_last);
+    wire [CMD_W-5:0] cmd_stored = cmd_mem[cmd_rd];
+    wire [CMD_W-1:0] cmd_head   = {cmd_stored[CMD_W-5:11], epoch, cmd_stored[10:0]};
+    wire build_free = !hs_rd_en || step_last;
+    wire build_load = !cmd_empty && req_active && !epoch_bump && build_free;
 
     wire cmd_pop = build_load;
     wire [3:0] cmd_count_next = epoch_bump ? {3'd0, desc_issue}
@@ -274,25 +292,30 @@ module admission #(
     // epoch as for lookup_epoch_bump, so their frames are dropped as
     // lookup-lost.
     reg  [4:0] stall_count;
-    wire       stall_bump = stall_count == 5'd31 && !req_active && !cmd_empty;
+    reg        stall_due;
+    wire       stall_bump = stall_due && !req_active && !cmd_empty;
 
     assign epoch_bump = lookup_epoch_bump || stall_bump;
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             stall_count <= 5'd0;
-        else if (req_active || cmd_empty || epoch_bump)
+            stall_due   <= 1'b0;
+        end else if (req_active || cmd_empty || epoch_bump) begin
             stall_count <= 5'd0;
-        else
+            stall_due   <= 1'b0;
+        end else begin
             stall_count <= stall_count + 5'd1;
+            stall_due   <= stall_count == 5'd30;
+        end
 
     // At an epoch bump every queued command is dropped except the one
     // written in that cycle, which already carries the new epoch.
     always @(posedge clk or posedge rst)
         if (rst) begin
             epoch     <= 4'd0;
-            cmd_wr    <= 3'd0;
-            cmd_rd    <= 3'd0;
+            cmd_wr    <= 4'd0;
+            cmd_rd    <= 4'd0;
             cmd_count <= 4'd0;
             cmd_full  <= 1'b0;
             cmd_empty <= 1'b1;
@@ -302,11 +325,11 @@ module admission #(
             cmd_full  <= cmd_count_next[3];
             cmd_empty <= cmd_count_next == 4'd0;
             if (desc_issue)
-                cmd_wr <= cmd_wr + 3'd1;
+                cmd_wr <= cmd_wr + 4'd1;
             if (epoch_bump)
                 cmd_rd <= cmd_wr;
             else if (cmd_pop)
-                cmd_rd <= cmd_rd + 3'd1;
+                cmd_rd <= cmd_rd + 4'd1;
         end
 
     always @(posedge clk or posedge rst)
@@ -317,8 +340,11 @@ module admission #(
         else if (step_last)
             hs_rd_en <= 1'b0;
 
+    // The step registers are loaded from the head command whenever the
+    // builder is free, and only hs_rd_en waits for build_load, so the epoch
+    // bump does not reach their enables. A load without a read is unused.
     always @(posedge clk)
-        if (build_load) begin
+        if (build_free) begin
             hs_rd_addr  <= {cmd_head[`CMD_PORT], cmd_head[`CMD_SLOT], FIRST_WORD};
             step_first  <= 1'b1;
             step_last   <= 1'b0;
@@ -402,16 +428,43 @@ module admission #(
     assign desc_record[`REC_FRAG]    = desc_data_in[`PREC_FRAG];
     assign desc_record[`REC_FIRST]   = desc_data_in[`PREC_FIRST_FRAG];
     assign desc_record[`REC_SEQ]     = seq[desc_port];
-    assign desc_record[`REC_EPOCH]   = epoch_next;
+    assign desc_record[`REC_EPOCH]   = 4'd0;   // joined at the write
     assign desc_record[`REC_LOST]    = desc_lookup && !desc_issue;
     assign desc_record[`REC_FLOW]    = {mod3(desc_flow), desc_flow[1:0]};
     assign desc_record[`REC_TRACK]   = desc_data_in[`PREC_TRACK];
     assign desc_record[`REC_INDEX]   = desc_data_in[`PREC_TRACK_INDEX];
     assign desc_record[`REC_CHECK]   = desc_data_in[`PREC_FLOW];
 
+    // The record is written into its queue a cycle after it arrives, from
+    // registers, so the issue test ends in a flop beside the issue logic
+    // and not at the LUT RAM. The decision counts a row from desc_seen, the
+    // write pointer of that cycle. Only a frame decided without a result
+    // (no lookup, or lookup lost) can be decided a cycle later, because a
+    // result takes longer.
+    reg                    rec_we;
+    reg [DESC_LOG+1:0]     rec_row;
+    reg [REC_W-1:0]        rec_data;
+    reg [DESC_LOG:0]       desc_seen [0:3];
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            rec_we <= 1'b0;
+        else
+            rec_we <= desc_push;
+
+    // The epoch register in the write cycle is epoch_next of the arrival
+    // cycle, so the record takes it from there.
+    reg [REC_W-1:0] rec_row_data;
+    always @* begin
+        rec_row_data              = rec_data;
+        rec_row_data[`REC_EPOCH]  = epoch;
+    end
+
     always @(posedge clk) begin
-        if (desc_push)
-            desc_mem[{desc_port, desc_wr[desc_port][DESC_LOG-1:0]}] <= desc_record;
+        rec_row  <= {desc_port, desc_wr[desc_port][DESC_LOG-1:0]};
+        rec_data <= desc_record;
+        if (rec_we)
+            desc_mem[rec_row] <= rec_row_data;
     end
 
     // A frame whose descriptor finds its queue full is dropped when its end
@@ -474,9 +527,16 @@ module admission #(
     reg               slot_any;
     wire [SLOTS-1:0]  slot_lowest = slot_free & (~slot_free + {{(SLOTS-1){1'b0}}, 1'b1});
 
+    // The pick, the result slot, the parks and the snapshot also carry
+    // their slot one-hot (*_hot), so a slot flag is set or cleared without
+    // a compare.
+    reg  [SLOTS-1:0]  pick_hot, res_hot, snap_hot;
+    reg  [SLOTS-1:0]  park_hot [0:3];
+
     integer s;
     always @(posedge clk) begin
         slot_any  <= |slot_free;
+        pick_hot  <= slot_lowest;
         slot_pick <= {SLOT_W{1'b0}};
         for (s = 0; s < SLOTS; s = s + 1)
             if (slot_lowest[s])
@@ -501,7 +561,8 @@ module admission #(
 
     wire word_fire  = res_fire && res_body;
     wire word_last  = res_word == LAST_INDEX;
-    wire res_done   = word_fire && word_last && res_keep && !epoch_bump;
+    wire res_last   = word_fire && word_last && res_keep;
+    wire res_done   = res_last && !epoch_bump;
 
     // A reset of the lookup side empties the result FIFO, and an epoch bump
     // makes a result in progress old, so a result cut short gives back its
@@ -549,8 +610,13 @@ module admission #(
             res_rule    <= res_data[`RESB_RULE];
         end else if (word_fire)
             res_word <= res_word + 2'd1;
-        if (res_take)
+
+        // loaded with every header offered or waiting, so that a take,
+        // which depends on the epoch, does not enable it
+        if (head_fire || res_wait) begin
             res_slot <= slot_pick;
+            res_hot  <= pick_hot;
+        end
     end
 
     // address store, {slot, word}
@@ -607,11 +673,17 @@ module admission #(
     reg  [15:0]       look_end, look_sum;
     reg               look_ready;
 
-    // the fill is taken with the read, so a row written in the same cycle
-    // is not counted
-    wire [DESC_LOG:0] turn_desc = desc_wr[turn] - desc_rd[turn];
-    wire [DESC_LOG:0] turn_end  = end_wr[turn] - end_rd[turn];
-    wire [DESC_LOG:0] turn_sum  = sum_wr[turn] - sum_rd[turn];
+    // The fill is taken with the read, so a row written in the same cycle
+    // is not counted. A queue holds at most eight rows and its pointers
+    // carry a wrap bit, so it holds a row exactly when they differ. The test
+    // is made for every port, and the turn only selects one.
+    wire [3:0] port_held;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : held_test
+            assign port_held[g] = desc_seen[g] != desc_rd[g] && end_wr[g] != end_rd[g]
+                                  && sum_wr[g] != sum_rd[g];
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -621,7 +693,7 @@ module admission #(
         end else begin
             turn       <= turn_ahead;
             turn_row   <= {turn_ahead, desc_rd[turn_ahead][DESC_LOG-1:0]};
-            look_ready <= turn_desc != 0 && turn_end != 0 && turn_sum != 0;
+            look_ready <= port_held[turn];
         end
 
     always @(posedge clk) begin
@@ -683,9 +755,14 @@ module admission #(
     // decision in that cycle is for another port, so the busy flag of this one
     // can only be set, and the epoch is taken as it will be.
     wire look_lookup = look_record[`REC_VERDICT] == `V_TRANSLATE && !look_record[`REC_LOST];
-    wire look_match  = park_valid[look_port]
-                       && park_seq[look_port] == look_record[`REC_SEQ]
-                       && park_epoch[look_port] == look_record[`REC_EPOCH];
+    wire [3:0] park_same;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : park_compare
+            assign park_same[g] = park_valid[g] && park_seq[g] == look_record[`REC_SEQ]
+                                  && park_epoch[g] == look_record[`REC_EPOCH];
+        end
+    endgenerate
+    wire look_match  = park_same[look_port];
     wire look_stale  = look_lookup && park_valid[look_port] && !look_match;
     wire look_busy   = park_busy[look_port] || (res_take && take_port == look_port);
     wire look_lost   = look_lookup && !look_busy && look_record[`REC_EPOCH] != epoch_next;
@@ -724,6 +801,7 @@ module admission #(
         snap_match  <= look_match;
         snap_result <= park_verdict[look_port];
         snap_slot   <= park_slot[look_port];
+        snap_hot    <= park_hot[look_port];
         snap_rule   <= park_rule[look_port];
         snap_egress <= look_egress;
     end
@@ -751,7 +829,7 @@ module admission #(
 
     // A first fragment is decided only when its update can be sent
     wire snap_first = snap_track == `TRK_FIRST;
-    wire ovf_first  = overflow && desc_data_in[`PREC_TRACK] == `TRK_FIRST;
+    wire ovf_first  = overflow && desc_first_in;
     wire decide     = snap_go && !early_any && (!snap_first || (upd_ready && !ovf_first));
     wire discard = snap_flush && !early_any;
 
@@ -971,6 +1049,14 @@ module admission #(
                 end
         end
 
+    // full flags from the pointers after this cycle
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : full_flag
+            assign desc_full_next[g] = decide && snap_port == g ? 1'b0 :
+                                       desc_push_port[g] && desc_last_row[g] ? 1'b1 : desc_full_flag[g];
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // State updates
     // ------------------------------------------------------------------------
@@ -978,6 +1064,7 @@ module admission #(
         if (rst) begin
             for (i = 0; i < 4; i = i + 1) begin
                 desc_wr[i]         <= 0;
+                desc_seen[i]       <= 0;
                 desc_rd[i]         <= 0;
                 end_wr[i]          <= 0;
                 end_rd[i]          <= 0;
@@ -988,6 +1075,7 @@ module admission #(
                 early_start[i]     <= 9'd0;
                 early_reason[i]    <= 5'd0;
                 park_slot[i]       <= 0;
+                park_hot[i]        <= 0;
                 park_verdict[i]    <= 5'd0;
                 park_seq[i]        <= 6'd0;
                 park_epoch[i]      <= 4'd0;
@@ -1019,6 +1107,7 @@ module admission #(
             for (i = 0; i < 4; i = i + 1) begin
                 if (desc_push_port[i])
                     desc_wr[i] <= desc_wr[i] + 1'b1;
+                desc_seen[i] <= desc_wr[i];
                 if (desc_issue && desc_hot_in[i])
                     seq[i] <= seq[i] + 6'd1;
             end
@@ -1050,21 +1139,20 @@ module admission #(
                 park_busy[take_port] <= 1'b1;
             if (res_abort)
                 park_busy[res_port] <= 1'b0;
-            if (res_done) begin
+            if (res_done)
                 park_valid[res_port]   <= 1'b1;
+            // A kept result owns its port, whose park is not valid, so the
+            // fields are loaded without the epoch test of res_done.
+            if (res_last) begin
                 park_slot[res_port]    <= res_slot;
+                park_hot[res_port]     <= res_hot;
                 park_verdict[res_port] <= res_verdict;
                 park_seq[res_port]     <= res_seq;
                 park_epoch[res_port]   <= res_epoch;
                 park_rule[res_port]    <= res_rule;
             end
 
-            // full flags from the pointers after this cycle
-            for (i = 0; i < 4; i = i + 1)
-                if (decide && snap_port == i[1:0])
-                    desc_full_flag[i] <= 1'b0;
-                else if (desc_push_port[i] && desc_last_row[i])
-                    desc_full_flag[i] <= 1'b1;
+            desc_full_flag <= desc_full_next;
 
             // decision
             for (i = 0; i < 4; i = i + 1)
@@ -1091,11 +1179,11 @@ module admission #(
             // slots: taken by a result, given back by a drop, an aborted
             // result or the last address word of a job
             for (i = 0; i < SLOTS; i = i + 1)
-                if ((release_slot && snap_slot == i[SLOT_W-1:0])
+                if ((release_slot && snap_hot[i])
                     || (send_release && send_slot == i[SLOT_W-1:0])
-                    || (res_abort && res_store && res_slot == i[SLOT_W-1:0]))
+                    || (res_abort && res_store && res_hot[i]))
                     slot_free[i] <= 1'b1;
-                else if (take_store && slot_pick == i[SLOT_W-1:0])
+                else if (take_store && pick_hot[i])
                     slot_free[i] <= 1'b0;
             for (i = 0; i < 4; i = i + 1) begin
                 queue_fill[i] <= queue_next[i];

@@ -110,7 +110,6 @@ module header_parser #(
     reg  [16:0] ip_last    [0:3];
     (* ram_style = "logic" *)
     reg  [7:0]  sum_mask   [0:3];
-    reg         sum_restart[0:3];
 
     // ICMP error with its inner header
     reg         error_code  [0:3];
@@ -270,9 +269,11 @@ module header_parser #(
     // ------------------------------------------------------------------------
     // Ones' complement lane sum
     // ------------------------------------------------------------------------
-    // The first word of a frame carries no L4 bytes, so the stored mask needs
-    // no reset.
-    wire [7:0]  mask = sn_first ? 8'h00 : sum_mask[p];
+    // The pair is cleared where it is stored, after the first word of a
+    // frame and after the word ahead of a restart, so the word loop reads it
+    // without a clear. The first word's own lanes are dropped with it, and
+    // its mask needs no reset.
+    wire [7:0]  mask = sum_mask[p];
     wire [63:0] byte_mask;
     generate
         for (g = 0; g < 8; g = g + 1) begin : mask_bytes
@@ -281,9 +282,8 @@ module header_parser #(
     endgenerate
 
     wire [63:0] masked   = w & byte_mask;
-    wire        clear    = sn_first || sum_restart[p];
-    wire [15:0] acc_s    = clear ? 16'd0 : acc_sum[p];
-    wire [15:0] acc_c    = clear ? 16'd0 : acc_carry[p];
+    wire [15:0] acc_s    = acc_sum[p];
+    wire [15:0] acc_c    = acc_carry[p];
 
     // Carry-save tree in ones' complement. A carry out of bit 15 weighs 2^16,
     // which is 1 modulo 0xFFFF, so every carry vector is rotated into bit 0
@@ -305,8 +305,8 @@ module header_parser #(
     wire [31:0] csa_3    = csa(csa_1[15:0], csa_1[31:16], csa_2[15:0]);
     wire [31:0] csa_4    = csa(csa_3[15:0], csa_3[31:16], csa_2[31:16]);
 
-    // The L4 sum of an IPv4 frame restarts at word 4 on the adder input, so
-    // the stored pair still holds the header for the checksum test. An ICMP
+    // The L4 sum of an IPv4 frame restarts at word 4, and the header pair of
+    // word 3 is kept apart for the checksum test (hdr_sum). An ICMP
     // error restarts it again at the word of its inner L4 header (byte 56,
     // upstream 96 or 104), because the rebuild builds every header in front
     // of it afresh. The six header bytes in that word are taken off in the
@@ -314,40 +314,58 @@ module header_parser #(
     reg         error_kind  [0:3];
     reg  [15:0] error_port  [0:3];
     wire        error_frame  = error_kind[p];
-    wire        inner_start  = UP ? (inner_nh44[p] ? at12 : at11) : at6;
-    wire        restart_next = (!UP && at3) || (inner_start && error_frame);
+
+    // The restart is decided at the word before the one whose pair is
+    // cleared (inner_before) and kept per port, so the clear is a flop.
+    reg  [3:0]  restart_due;
+    wire        inner_before  = UP ? (inner_nh44[p] ? at11 : at10) : at5;
+    wire        restart_ahead = (!UP && at2) || (inner_before && error_frame);
+    wire        sum_clear     = sn_first || restart_due[p];
 
     // IPv4 header check: the last header lane must complete the sum to zero
     // in ones' complement. The pair sums to 0xFFFF exactly when one is the
     // complement of the other, and to 0x1FFFE when both are 0xFFFF.
-    wire [31:0] hdr_pair = csa(w[63:48], acc_sum[p], acc_carry[p]);
+    reg  [15:0] hdr_sum   [0:3];
+    reg  [15:0] hdr_carry [0:3];
+    wire [31:0] hdr_pair = csa(w[63:48], hdr_sum[p], hdr_carry[p]);
     wire [15:0] hdr_s    = hdr_pair[15:0];
     wire [15:0] hdr_c    = hdr_pair[31:16];
     wire        csum_w   = (hdr_s == ~hdr_c) || (&hdr_s && &hdr_c);
 
     // Byte mask for the next word of this port. The end mark holds the IP end
-    // less one word, so the current index is compared without an increment,
-    // and the compares are made for every port ahead of the port select.
-    wire [3:0]  before_port, at_port;
-    wire [2:0]  end_byte_port [0:3];
+    // less one word. Its word compares for the next word are made a word
+    // ahead and kept per port (end_before, end_at), so the mask only selects
+    // them. Downstream the end mark is written at word 2, so the flags for
+    // word 3 are taken from the total length there.
+    reg  [3:0]  end_before, end_at;
+    wire [13:0] index_next = {5'd0, sn_index} + 14'd1;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : end_compare
-            assign before_port[g]   = {5'd0, sn_index} < end_mark[g][16:3];
-            assign at_port[g]       = {5'd0, sn_index} == end_mark[g][16:3];
-            assign end_byte_port[g] = end_mark[g][2:0];
+            always @(posedge clk)
+                if (sn_valid && p == g) begin
+                    if (!UP && at2) begin
+                        end_before[g] <= w_tlen >= 16'd26;
+                        end_at[g]     <= w_tlen >= 16'd18 && w_tlen < 16'd26;
+                    end else begin
+                        end_before[g] <= index_next < end_mark[g][16:3];
+                        end_at[g]     <= index_next == end_mark[g][16:3];
+                    end
+                end
         end
     endgenerate
 
-    wire        before_end = before_port[p];
-    wire        at_end     = at_port[p];
-    wire [2:0]  end_byte   = end_byte_port[p];
+    wire        before_end = end_before[p];
+    wire        at_end     = end_at[p];
+    wire [2:0]  end_byte   = end_mark[p][2:0];
 
+    // The L4 header starts at byte 6 of word 6 or 7 upstream and at byte 2
+    // of word 4 downstream. Both words are compared before the fragment
+    // flag selects one, so no compare waits for the port select.
     wire [6:0]  l4_off     = UP ? (frag[p] ? 7'd62 : 7'd54) : 7'd34;
-    wire [3:0]  start_word = l4_off[6:3];
-    wire [2:0]  start_byte = l4_off[2:0];
-    wire        past_start = sn_index >= {5'd0, start_word};
-    wire        at_start   = sn_index == {5'd0, start_word} - 9'd1;
+    wire [2:0]  start_byte = UP ? 3'd6 : 3'd2;
+    wire        past_start = UP ? (frag[p] ? sn_index >= 9'd7 : sn_index >= 9'd6) : sn_index >= 9'd4;
+    wire        at_start   = UP ? (frag[p] ? sn_index == 9'd6 : sn_index == 9'd5) : sn_index == 9'd3;
     wire [7:0]  from_start = past_start ? 8'hFF : at_start ? 8'hFF << start_byte : 8'h00;
     wire [7:0]  until_end  = before_end ? 8'hFF : at_end ? ~(8'hFF << end_byte) : 8'h00;
     wire [7:0]  mask_l4    = from_start & until_end;
@@ -428,6 +446,26 @@ module header_parser #(
         late_fail  <= !same_12;
     end
 
+    // The message kept for the IPv6 error ends 1,240 bytes after its ICMP
+    // header (byte 1,254 of the frame, 1,246 with an inner Fragment header),
+    // so the inner sum stops there. The end mark is cut a cycle after word
+    // 6, from registers. The next word of the port is word 7, far below
+    // either end, and the port's next end mark write is at word 2.
+    reg         cut_valid, cut_frag;
+    reg  [1:0]  cut_port;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            cut_valid <= 1'b0;
+        else
+            cut_valid <= !UP && sn_valid && at6 && error_frame
+                         && (w_inner_frag ? quote_cut_frag[p] : quote_cut[p]);
+
+    always @(posedge clk) begin
+        cut_port <= p;
+        cut_frag <= w_inner_frag;
+    end
+
     // ------------------------------------------------------------------------
     // Context capture
     // ------------------------------------------------------------------------
@@ -435,9 +473,13 @@ module header_parser #(
         if (sn_valid) begin
             key_hash[p]    <= key_next;
             sum_mask[p]    <= mask_next;
-            sum_restart[p] <= restart_next;
-            acc_sum[p]     <= csa_4[15:0];
-            acc_carry[p]   <= csa_4[31:16];
+            restart_due[p] <= restart_ahead;
+            acc_sum[p]     <= sum_clear ? 16'd0 : csa_4[15:0];
+            acc_carry[p]   <= sum_clear ? 16'd0 : csa_4[31:16];
+            if (!UP && at3) begin
+                hdr_sum[p]   <= csa_4[15:0];
+                hdr_carry[p] <= csa_4[31:16];
+            end
         end
 
         if (sn_valid) begin
@@ -451,7 +493,7 @@ module header_parser #(
                     ver_ok[p] <= w[15:12] == 4'd6;
                 if (at2) begin
                     end_mark[p]   <= {1'b0, w_plen} + 17'd46;
-                    ip_last[p]    <= {1'b0, w_plen} + 17'd53;
+                    ip_last[p]    <= {1'b0, w_plen} + 17'd45;
                     hop_low[p]    <= w[23:16] <= 8'd1;
                     frag[p]       <= nh_frag;
                     first_frag[p] <= 1'b0;
@@ -537,7 +579,7 @@ module header_parser #(
                 end
                 if (at2) begin
                     end_mark[p]   <= {1'b0, w_tlen} + 17'd6;
-                    ip_last[p]    <= {1'b0, w_tlen} + 17'd13;
+                    ip_last[p]    <= {1'b0, w_tlen} + 17'd5;
                     ip_short[p]   <= w_tlen < 16'd20;
                     l4_short[p]   <= dn_short;
                     hop_low[p]    <= w[15:8] <= 8'd1;
@@ -575,9 +617,6 @@ module header_parser #(
                     inner_v45[p] <= w[47:40] == 8'h45;
                 end
 
-                // The message kept for the IPv6 error ends 1,240 bytes after
-                // its ICMP header (byte 1,254 of the frame, 1,246 with an
-                // inner Fragment header), so the inner sum stops there.
                 if (at6 && error_frame) begin
                     proto[p]       <= w_inner_proto;
                     inner_ok[p]    <= w_inner_proto == 8'd1 || w_inner_proto == 8'd6
@@ -586,8 +625,6 @@ module header_parser #(
                     inner_frag[p]  <= w_inner_frag;
                     inner_first[p] <= w[60:48] == 13'd0;
                     inner_same[p]  <= w[15:0] == dst_high[p];
-                    if (w_inner_frag ? quote_cut_frag[p] : quote_cut[p])
-                        end_mark[p] <= w_inner_frag ? 17'd1238 : 17'd1246;
                 end
                 if (at7 && error_frame) begin
                     inner_same[p] <= inner_same[p] && w[63:48] == dst_low[p];
@@ -599,6 +636,9 @@ module header_parser #(
                     l4_port[p] <= w[47:32];
             end
         end
+
+        if (cut_valid)
+            end_mark[cut_port] <= cut_frag ? 17'd1238 : 17'd1246;
 
         if (UP && check_valid) begin
             if (check_word[0])
@@ -624,11 +664,22 @@ module header_parser #(
 
     wire [1:0]  etype_n   = at1 ? etype_w : etype[p];
 
-    // IP end against the frame length, per port ahead of the port select
+    // IP end against the frame length. The word compare is made one word
+    // ahead, since ip_last holds the IP end less one word, and kept per port
+    // (ip_below, ip_at), so only the byte compare is left for the last word.
+    // The flags are valid from word 4 on, and no frame reaches this test
+    // with fewer words.
+    reg  [3:0]  ip_below, ip_at;
     wire [3:0]  long_port;
     generate
         for (g = 0; g < 4; g = g + 1) begin : length_compare
-            assign long_port[g] = {5'd0, len_less} < ip_last[g];
+            assign long_port[g] = ip_below[g] || (ip_at[g] && last_byte < ip_last[g][2:0]);
+
+            always @(posedge clk)
+                if (sn_valid && p == g) begin
+                    ip_below[g] <= {5'd0, sn_index} < ip_last[g][16:3];
+                    ip_at[g]    <= {5'd0, sn_index} == ip_last[g][16:3];
+                end
         end
     endgenerate
     wire        too_long  = long_port[p];
@@ -731,14 +782,14 @@ module header_parser #(
                 verdict = `V_TRANSLATE;
         end
 
-        // The header check of a frame that ends at word 4 arrives late, so
-        // it is applied last. It overrides only the verdicts behind it.
-        if (!UP && csum_gate && !csum_ok_n)
-            verdict = `DROP_MALFORMED;
-
         if (!enable)
             verdict = `DROP_NO_RULE;
     end
+
+    // The header check of a frame that ends at word 4 arrives late, so it is
+    // registered beside the record and applied to it there. It overrides
+    // only the verdicts behind it, and not DROP_NO_RULE.
+    wire        csum_bad = !UP && enable && csum_gate && !csum_ok_n;
 
     // ------------------------------------------------------------------------
     // Header store slots and write
@@ -793,8 +844,6 @@ module header_parser #(
     wire        record_frag  = error_frame ? inner_frag[p] : frag[p];
     wire        record_first = error_frame ? inner_frag[p] & inner_first[p] : frag[p] & first_n;
 
-    wire [7:0]  flow_n  = flow_part[p] ^ port_n[15:8] ^ port_n[7:0];
-
     reg  [`PREC_W-1:0] record;
     always @* begin
         record = {`PREC_W{1'b0}};
@@ -808,7 +857,7 @@ module header_parser #(
         record[`PREC_SLOT]        = slot_now[p];
         record[`PREC_LOOKUP_PORT] = port_n;
         record[`PREC_PORT_CHECK]  = 1'b1;
-        record[`PREC_FLOW]        = flow_n;
+        record[`PREC_FLOW]        = flow_part[p];
     end
 
     // The flags go to the tracker as they stand, and the tracker takes the
@@ -831,24 +880,39 @@ module header_parser #(
 
     reg  [`PREC_W-1:0] record_q;
     reg                late_gate_q;
+    reg                csum_bad_q;
 
     always @(posedge clk) begin
         desc_valid  <= sn_valid & sn_last;
         record_q    <= record;
         late_gate_q <= late_gate;
+        csum_bad_q  <= csum_bad;
         key_data    <= key;
         sum_valid   <= sn_valid & sn_last;
         sum_port    <= p;
-        final_sum   <= csa_4[15:0];
-        final_carry <= csa_4[31:16];
+        final_sum   <= sn_first ? 16'd0 : csa_4[15:0];
+        final_carry <= sn_first ? 16'd0 : csa_4[31:16];
     end
+
+    // The record holds the flow part of the addresses, and the port bytes
+    // are folded in behind the register to keep the XOR off the port select.
+    wire [15:0] port_q       = record_q[`PREC_LOOKUP_PORT];
+    wire [7:0]  flow_n       = record_q[`PREC_FLOW] ^ port_q[15:8] ^ port_q[7:0];
 
     wire [4:0]  late_verdict = record_q[`PREC_VERDICT];
     wire        late_open    = late_verdict == `V_TRANSLATE || late_verdict == `DROP_DMR_MISMATCH
                                || late_verdict == `DROP_ICMP_UNSUPPORTED;
-    assign desc_data = {record_q[`PREC_W-1:5],
-                        late_gate_q && late_check && late_fail && late_open ? `DROP_MALFORMED
-                                                                            : late_verdict};
+    wire [4:0]  verdict_out  = csum_bad_q                                          ? `DROP_MALFORMED :
+                               late_gate_q && late_check && late_fail && late_open ? `DROP_MALFORMED
+                                                                                   : late_verdict;
+
+    reg  [`PREC_W-1:0] record_out;
+    always @* begin
+        record_out                = record_q;
+        record_out[`PREC_FLOW]    = flow_n;
+        record_out[`PREC_VERDICT] = verdict_out;
+    end
+    assign desc_data = record_out;
 
     // End-around carry of the final add, by carry select. It runs from
     // registers straight to the output.

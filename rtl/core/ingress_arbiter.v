@@ -104,9 +104,12 @@ module ingress_arbiter #(
     reg  [9:0]  idle_limit [0:3];
     reg  [6:0]  q_head     [0:3];
     reg  [6:0]  q_tail     [0:3];
+    reg  [6:0]  held       [0:3];
+
+    // Index and start of the next word of each port, updated at its grant,
+    // so the snoop fields are taken from registers through the port select
     reg  [8:0]  word_index [0:3];
     reg  [8:0]  frame_start[0:3];
-    reg  [6:0]  held       [0:3];
     reg  [3:0]  ended;
     reg  [3:0]  q_almost;
     reg  [3:0]  q_full;
@@ -133,9 +136,9 @@ module ingress_arbiter #(
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : ring
-            assign port_index[g] = in_frame[g] ? word_index[g] : 9'd0;
+            assign port_index[g] = word_index[g];
             assign port_next[g]  = port_index[g] + 9'd1;
-            assign port_start[g] = in_frame[g] ? frame_start[g] : wr_ptr[g][8:0];
+            assign port_start[g] = frame_start[g];
             assign port_wr1[g]   = wr_ptr[g] + 10'd1;
             assign port_bytes[g] = rx_last[g] ? rx_bytes[3*g +: 3] : 3'd0;
         end
@@ -157,10 +160,12 @@ module ingress_arbiter #(
     wire        cell_more = |(cont & rx_valid);
     wire        take      = |request;
     wire        cell_open = |cont;
+    wire [3:0]  keep_open;
 
     // Fixed-priority pick for each start port, then a 4:1 select by rr_first
     wire [3:0]  pick_grant [0:3];
     wire [1:0]  pick_sel   [0:3];
+    wire [1:0]  pick_first [0:3];
 
     genvar f;
     generate
@@ -179,6 +184,12 @@ module ingress_arbiter #(
             assign pick_sel[f]   = turn[0] ? PORT :
                                    turn[1] ? PORT + 2'd1 :
                                    turn[2] ? PORT + 2'd2 : PORT + 2'd3;
+
+            // Next priority start for this start port, so that rr_first is
+            // selected last and does not wait for the select
+            wire stay = |(pick_grant[f] & keep_open);
+            assign pick_first[f] = !take    ? (cell_open ? PORT + 2'd1 : PORT) :
+                                   stay     ? pick_sel[f] : pick_sel[f] + 2'd1;
         end
     endgenerate
 
@@ -198,7 +209,7 @@ module ingress_arbiter #(
 
     // A cell stays open after a word that is not the last of its frame,
     // unless it is the fourth word of the cell.
-    wire [3:0]  keep_open = ~port_last & ~(cont & {4{cell_words == 2'd2}});
+    assign      keep_open = ~port_last & ~(cont & {4{cell_words == 2'd2}});
     wire [3:0]  cont_next = grant & keep_open;
 
     // The state behind rx_ready resets synchronously, so ready is also gated
@@ -495,8 +506,8 @@ module ingress_arbiter #(
             for (p = 0; p < 4; p = p + 1) begin
                 if (grant[p]) begin
                     wr_ptr[p]      <= port_wr1[p];
-                    word_index[p]  <= port_next[p];
-                    frame_start[p] <= port_start[p];
+                    word_index[p]  <= port_last[p] ? 9'd0 : port_next[p];
+                    frame_start[p] <= port_last[p] ? port_wr1[p][8:0] : port_start[p];
                     if (port_last[p])
                         q_tail[p] <= q_tail[p] + 7'd1;
                 end
@@ -506,12 +517,9 @@ module ingress_arbiter #(
             // Cell state. The next cell starts its search after the port
             // of the last cell.
             cont <= cont_next;
-            if (take) begin
+            if (take)
                 cell_words <= cell_more ? cell_words + 2'd1 : 2'd0;
-                rr_first   <= |(grant & keep_open) ? sel : sel + 2'd1;
-            end else if (cell_open) begin
-                rr_first   <= rr_first + 2'd1;
-            end
+            rr_first <= pick_first[rr_first];
 
             // Free the head frame
             if (pop) begin
@@ -530,26 +538,31 @@ module ingress_arbiter #(
     reg         end_hold_error;
     reg         end_hold_trunc;
 
+    // The snoop port and word are reset with the snoop valid, which keeps
+    // them apart from the buffer write registers in synthesis. Each copy is
+    // then placed beside its own loads.
     always @(posedge clk) begin
         if (rst) begin
             pb_wr_en <= 1'b0;
             sn_valid <= 1'b0;
+            sn_port  <= 2'd0;
+            sn_data  <= 64'd0;
             end_hold <= 1'b0;
         end else begin
             pb_wr_en <= take;
             sn_valid <= take;
+            sn_port  <= sel;
+            sn_data  <= word_data;
             end_hold <= last;
         end
 
         pb_wr_addr <= {sel, wr_at[8:0]};
         pb_wr_data <= word_data;
 
-        sn_port    <= sel;
         sn_first   <= port_first[sel];
         sn_last    <= last;
         sn_index   <= port_index[sel];
         sn_start   <= port_start[sel];
-        sn_data    <= word_data;
         sn_bytes   <= port_bytes[sel];
 
         end_hold_error <= port_error[sel];
