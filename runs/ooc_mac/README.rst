@@ -334,3 +334,43 @@ The target can only be met by placing the capture flip-flops within about
 
 The run with real IDDRX1F and ODDRX1F needs pin constraints and was not
 done. The nextpnr log contains no hold analysis, and hold was not checked.
+
+9 Size Cut and Earlier TX Start
+===============================
+
+At 1ad890a the transmitter reads bytes from the TX crossing FIFO's output
+register, the completion FIFO became a toggle with the kind and length held
+beside it, TX and RX reset-drop accounting use one open-frame count each,
+the port counters keep their pending amounts in an 8 x 16 LUT RAM and take
+turns round robin, and words pass straight into the crossing while the
+block RAM FIFO is empty. The completion FIFO row of section 2 no longer
+applies. The parts of ``rgmii_mac`` synthesized alone with
+``synth_ecp5 -noflatten`` (LUTs counted as LUT4 + 2 x CCU2C + 6 x LUT RAM)
+are given in the following table, on 8647350 and on the working tree of the
+change, whose MAC RTL is that of 1ad890a.
+
+====================== ============== ==============
+Part                   8647350        1ad890a
+                       LUT / FF       LUT / FF
+====================== ============== ==============
+``rgmii_mac`` own      714 / 383      464 / 281
+``rgmii_tx``           291 / 246      218 / 90
+``rgmii_rx``           210 / 169      103 / 169
+RX ``async_fifo``      221 / 216      221 / 216
+TX crossing FIFO       212 / 214      199 / 143
+completion FIFO        127 / 102      \-
+``tx_fifo``            73 / 102       62 / 94
+``count_sync`` x 3     104 / 137      104 / 137
+CRC, DDR, resets       106 / 68       106 / 65
+total                  2,058 / 1,637  1,477 / 1,195
+====================== ============== ==============
+
+``make ooc-mac`` on the same working tree meets every target on all four
+seeds: ``rx_clk`` 184.9 to 198.0 MHz, ``tx_clk`` 188.8 to 203.0 MHz and
+``core_clk`` 161.4 to 162.4 MHz (targets 166, 166 and 133 MHz). The
+flattened MAC went from 1,677 to 1,292 LUTs and from 1,607 to 1,177 FF. In
+the whole design (``make synth``, ``make full-resources`` at 1ad890a) the
+eight MACs with their core-side slices and mailbox muxes hold 13,325 LUTs
+and 14,897 FF, against 16,664 and 18,304 at b2eb841. ``make test-mac``
+passes on seeds 1 to 4 with its four planted faults caught. The HeAP placer
+runs of section 4 and the run with real DDR cells were not repeated.

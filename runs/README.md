@@ -10,7 +10,7 @@ runs, the latest is named.
 | `placement/` | 1e2ef85 | `make placement-run` |
 | `model_check/` | 1e2ef85 | `make model` |
 | `ooc_lookup/` | working tree on d1aa9e9 (lookup five cycles shorter) | `make ooc-lookup` |
-| `ooc_mac/` | 4f027c1 (RTL of the MAC and counter bank) | `make ooc-mac`, `make ooc-mac MAC_PLACER=heap` |
+| `ooc_mac/` | 4f027c1 (RTL of the MAC and counter bank); section 9 on the MAC RTL of 1ad890a | `make ooc-mac`, `make ooc-mac MAC_PLACER=heap` |
 | `ooc_sram/` | b2c64c4 | `make ooc-sram`, `make ooc-sram BUILD=build/sram/s34 SRAM_SEEDS="3 4"` |
 | `ooc_corein/` | 894f181 | `make ooc-corein COREIN_PNR_SEED=N`; arbiter and parser alone with wrappers of their own (section 6) |
 | `ooc_coreout/` | 894f181; section 7 on the admission and rebuild RTL of 57f9b0a | `make ooc-coreout`; `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3 4"` |
