@@ -86,11 +86,16 @@ The findings are given in the following table.
        for a congested egress, ring space released out of order.
      - Latency test with another egress congested, measured on the frame for
        the idle port. Port taken out of service mid-traffic.
-     - open: top-level case egress passes (paired port out of service, flow
-       hash); case latency measures the frames to idle ports while access
-       port 2 is flooded from two core ports, and with the RTL of b379b3f 8
-       of the 24 frames of that part exceed 2 us (worst 2,135 ns), beside 11
-       of the 48 without congestion; at 7a4315a the case has 27 frames above
+     - covered: at 0cb48bc no frame of case latency exceeds 2 us, those to
+       the idle ports beside the flooded one included (worst 1,988.7 ns over
+       the 72 frames, 11 ns under the limit), after the earlier TX start of
+       1ad890a; case egress passes (the testbench binary of make tb-top-full,
+       cases latency and egress). Earlier, top-level case egress passed
+       (paired port out of service, flow hash), and case latency measured
+       the frames to idle ports while access port 2 was flooded from two
+       core ports. With the RTL of b379b3f 8 of the 24 frames of that part
+       exceeded 2 us (worst 2,135 ns), beside 11 of the 48 without
+       congestion; at 7a4315a the case had 27 frames above
        2 us in all, at bab895a 14 and at b2eb841 2 (make tb-top-full, case
        latency)
    * - R4
@@ -103,8 +108,13 @@ The findings are given in the following table.
      - Full-load Verilator run, all ingress ports busy and the egress idle,
        reporting the worst last-byte-in to first-byte-out latency per frame
        size.
-     - open: case latency is the full-load run (every ingress port busy, 64
-       and 1518 bytes, both directions, then with an egress flooded); at
+     - covered: at 0cb48bc 0 of 72 frames exceed 2 us, worst 1,988.7 ns
+       (upstream 1518 bytes), upstream mean 1,871.9 and 1,875.2 ns for
+       minimum and long frames, downstream worst 1,662.2 ns; the first TX
+       word reaches the preamble in 103 to 109 ns (135 to 151 ns before
+       1ad890a), make latency-stages. Earlier, case latency is the
+       full-load run (every ingress port busy, 64 and 1518 bytes, both
+       directions, then with an egress flooded); at
        7a4315a 27 of 72 frames exceed 2 us (worst 2.17 us), all upstream;
        downstream worst 1.77 us; at bab895a 14 of 72 (worst 2.117 us, all
        upstream, downstream worst 1.718 us), after the 5-cycle shorter
@@ -293,10 +303,12 @@ The findings are given in the following table.
        bodies, and a frame starts on the wire with 32 bytes waiting.
      - Top-level case latency: every ingress port busy, each frame to an
        idle egress, 64 and 1518 bytes, limit 2 us.
-     - open: at 894f181 the case gives a mean of 1.80 us and a worst of
+     - covered: at 894f181 the case gave a mean of 1.80 us and a worst of
        2.10 us, 11 of 48 frames above 2 us (1.79 and 2.20 us, 8 above, at
-       ca6b4b0 before the beat links). The trie walk, the exception round
-       trip and the rebuild header fetch are the largest stages.
+       ca6b4b0 before the beat links); at 0cb48bc, with 72 frames, a mean
+       of 1,720.9 ns and a worst of 1,988.7 ns, none above 2 us. The trie
+       walk, the exception round trip and the rebuild header fetch are the
+       largest stages.
    * - R19
      - A lookup reset empties both exception FIFOs while the exception table
        still owes results for requests it took. They cross once the FIFOs

@@ -934,14 +934,18 @@ total                                           2,034.2  1,970.2  2,116.7  2,044
 =============================================== ======== ======== ======== ========
 
 The stage from the first TX word to the first preamble byte is given in the
-following table, in ns, for the RTL of 8647350 and for the working tree on it
-with the MAC change, each from ``make latency-stages``. No frame then takes
-more than 2 us (worst 1,988.7 ns, upstream 1518 bytes). The other stages
-change only with the order in which the frames meet, and the rebuild stage
-of the slowest upstream 1518-byte frame is 420.0 ns against 460.0 ns.
+following table, in ns, for the RTL of 8647350 and of 0cb48bc (the MAC
+change of 1ad890a with the retimed admission and parser), each from
+``make latency-stages``. At 0cb48bc no frame takes more than 2 us (72
+frames, mean 1,720.9 ns, worst 1,988.7 ns for an upstream 1518-byte frame,
+upstream minimum frames 1,871.9 / 1,938.2 ns, downstream 1,538.3 / 1,662.2
+ns for minimum and 1,517.6 / 1,616.7 ns for 1518-byte frames, mean / worst).
+The other stages change only with the order in which the frames meet, and
+the rebuild stage of the slowest upstream 1518-byte frame is 420.0 ns
+against 460.0 ns.
 
 ===================== ======================== ========================
-Frames                8647350                  working tree
+Frames                8647350                  0cb48bc
                       worst / mean / max       worst / mean / max
 ===================== ======================== ========================
 upstream, minimum     135.0 / 132.3 / 135.0    103.0 / 105.3 / 109.0

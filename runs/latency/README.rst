@@ -151,7 +151,9 @@ first preamble byte from ``T_IDLE``, which saves three ``core_clk`` and two
 ``tx_clk`` cycles. The start rule is unchanged (the word at the head and
 four more), and the inter-frame gap is still 12 bytes. The figures are given
 in the following table, from ``make latency-stages`` on 8647350 and on the
-working tree on it.
+working tree on it, whose MAC is that of 1ad890a. ``make latency-stages`` on
+0cb48bc, which adds the retimed admission and parser, gives the same figures
+for this stage and for the whole case.
 
 ===================== ======================== ========================
 TX stage              8647350                  working tree

@@ -137,3 +137,29 @@ The runs are a few thousand frames per port (0.7 ms to 2.7 ms of traffic),
 not a soak. The rates are those of the testbench's PHY models, which send
 with their own clock offsets (-100 to +100 ppm). No run covers
 1518-byte frames at line rate.
+
+6 Rerun at 0cb48bc
+==================
+
+``make line-rate`` was run again on commit 0cb48bc, which adds the ICMP error
+translation, the smaller rebuild and MAC with the earlier TX start, and the
+retimed admission and parser. It passes, case ``latency`` included, and its
+figures are given in the following table.
+
+===================== ============ ============ ================ ==========
+Case                  In, M/s      Out, M/s     Dropped          Checks
+===================== ============ ============ ================ ==========
+line_rate_up, IPv6 in 5.809        5.815        0 of 4,000       8,521
+line_rate_up, IPv4 in 5.809        5.813        0 of 4,000       (case)
+line_rate_down        5.951        5.814        97 of 16,000,    16,522
+                                                egress_congested
+line_rate_runt        7.570        5.814        654 of 4,000,    4,520
+                                                egress_congested
+latency               \-           \-           0                507
+===================== ============ ============ ================ ==========
+
+Every frame of ``line_rate_up`` is translated, lookup_lost is zero in every
+case (every drop counter is checked exactly), and in ``line_rate_down`` and
+``line_rate_runt`` the IPv6 egress ports run full at 1.4534 to 1.4535 M/s
+each. Case
+``latency`` has no frame above 2 us (worst 1,988.7 ns, upstream 1518 bytes).
