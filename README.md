@@ -57,7 +57,7 @@ Outside CI:
 | `make full-floorplan`, `make full-resources` | the floorplan checked on the packed netlist, and the resources per unit beside the requirement's estimates |
 | `make full-bram-targets`, `make full-bram-check` | block RAM site table from a placement without floorplan, and its check (floorplan document, Block RAM Sites) |
 | `make full-bram-plan-check` | the block RAM plan that `make full-pnr` uses, checked on the packed netlist with three broken plans (floorplan document, Block RAM Plan) |
-| `make latency-stages` | case latency with the stage probes, and the per-stage table of the slowest frames; fails while the case fails |
+| `make latency-stages` | case latency with the stage probes, and the per-stage table of the slowest frames; fails if the case fails |
 | `make review-open` | the design review cases kept outside CI (R26 to R29, all passing since their fixes) |
 
 `build/` may be a link to a cache folder; every stage is rebuilt from
@@ -108,7 +108,7 @@ TRELLIS_COMB after packing.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing. Run 12 (registered mailbox injection, trie write copies, block RAM plan, slower router2 congestion growth): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz (run 11: 54.0 to 59.2), tx_clk 53.8 to 79.6, sram_clk 69.9 to 92.4, lookup_clk 69.6 to 78.0; router2 turns at 16,058 to 16,426 overused wires on all four seeds (run 11: 13,866 to 20,062). Run 13 (with the ICMP error translation, 77,388 TRELLIS_COMB, 92%) did not place: the static placer's strict legalisation of 87,015 cells ran for 66 minutes on seeds 1 and 2 without finishing and was stopped. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e, `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; run 13: bab895a, `make -j2 full-pnr PNR_SEEDS="1 2"`; see `runs/full_size/` |
+| Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 66 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
 | Out of context, admission and rebuild (target 133 MHz) | up 116.9, 121.1, 114.1 and 115.7 MHz, down 106.3, 101.2, 101.1 and 104.3 MHz (seeds 1 to 4), every seed above the 100 MHz clock but below the target; at b2eb841 up 100.6/111.6/115.5/99.5 and down 83.9/90.3/97.0/97.7. The admission's command queue, epoch and record paths were retimed and the rebuild's header captures moved to its shared return path; the remaining worst paths are the admission's slot take through the epoch bump and the rebuild's error type, byte count and checksum enables | 0cb48bc, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3 4"`; no run record |
 | Out of context, arbiter, buffer and parser together (target 133 MHz) | up 127.0, 124.8, 122.3 and 128.0 MHz, down 123.1, 119.7, 122.6 and 124.2 MHz (seeds 1 to 4; at b2eb841 up 119.7/122.1/118.2/125.3, down 115.4/115.7/111.1/116.4). The parser's L4 sum loop is the worst path (8.0 to 8.4 ns) | working tree of the retiming of 0cb48bc on 8647350 (its corein RTL is that of 0cb48bc), `make ooc-corein COREIN_OOC_SEEDS="1 2 3 4"` |
 | Size against the requirement's 45,500 LUT estimate | 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 1ad890a, `make synth`, `make full-resources`, `make pack` |
@@ -123,20 +123,16 @@ Not built in this release:
 
 Measured weaknesses and open targets:
 
-- Full-size place and route does not finish. Router2 lowers the overuse for
-  13 to 27 iterations and then raises it on every seed and setting tried:
-  the committed flow, fixed block RAM sites, the ordered block RAM plan,
-  slower growth of the congestion cost and a wider bounding box, clocks
-  relaxed for routing, and placement without timing. The overuse is local,
-  in a band at y 40 to 55 across the whole die around block RAM row 46 and
-  the RX pins, on V02, tile-local, H06 and H02 wires; the tries and the
-  downstream rebuild contexts are charged most (`runs/full_size/`). With the
-  ICMP error translation the design fills 92% of the TRELLIS_COMB, which
-  makes routing harder still. The worst estimated core_clk paths of run 12
-  run from the upstream arbiter through the parser's key hash into its
-  descriptor (17.7 ns), from the downstream capture into the register
-  return, and from the register link into the mailbox (fixed after the run)
-  and into the exception client.
+- Full-size place and route does not finish. At 78% of the TRELLIS_COMB
+  (run 12) router2 lowers the overuse for 13 to 14 iterations and then
+  raises it on every seed, and no setting tried changed that: fixed block
+  RAM sites, the ordered block RAM plan, slower growth of the congestion
+  cost and a wider bounding box, clocks relaxed for routing, and placement
+  without timing. The overuse is local, in a band at y 40 to 55 across the
+  whole die around block RAM row 46 and the RX pins of all eight PHYs. At
+  85% and more (runs 13 to 15) the placers no longer legalise the placement
+  at all. The design must shrink below the 78% of run 12 (`runs/full_size/`,
+  Causes Still Open).
 - Latency: case latency passes with 11 ns to spare (worst 1,988.7 ns,
   upstream 1518 bytes). Four upstream frames that end together fetch their
   header words through the payload buffer's one read port in turn; the
