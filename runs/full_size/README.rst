@@ -15,9 +15,12 @@ fragment tracker, the MTU path with its reply queue, the mailbox and the
 flash updater), on the netlist of commit e421197 (run 12: every unit but
 the ICMP error translation, with the registered mailbox injection, the trie
 write copies and the second reply slice) placed and routed by the flow of
-commit bd4260e, and on commit bab895a (run 13: with the ICMP error
-translation) by the same flow. ``make synth`` is followed by ``make -j4
-full-pnr PNR_SEEDS="1 2 3 4"``. For runs 12 and 13 that runs, for each
+commit bd4260e, on commit bab895a (run 13: with the ICMP error
+translation) by the same flow, on commit 1ad890a (run 14: the smaller
+rebuild and MAC) and on commit 0cb48bc synthesized with ``synth_ecp5
+-nowidelut`` in place of the committed synthesis script (run 15), both by
+the flow of bd4260e. ``make synth`` is followed by ``make -j4
+full-pnr PNR_SEEDS="1 2 3 4"``. For runs 12 to 15 that runs, for each
 seed::
 
    tools/pnr_settings.py build/full/relay_top.json build/full/relay_top_pnr.json \
@@ -26,7 +29,10 @@ seed::
        --seed N --json build/full/relay_top_pnr.json --lpf constraints/relay_top.lpf \
        --pre-place syn/full/bram_plan.py --report ... --write ... --sdf ... --textcfg ...
 
-Runs 10 and 11 had neither the settings nor the block RAM plan. Run 10 ran
+On the run 14 netlist the HeAP placer ran on seed 1 with the same settings
+and plan (``--placer heap``), once as is and once with
+``--placer-heap-cell-placement-timeout 0``. Runs 10 and 11 had neither the
+settings nor the block RAM plan. Run 10 ran
 seeds 1 and 2 that way, the same seeds with
 ``--pre-place syn/full/bram_sites.py`` (floorplan document, Block RAM Sites),
 again with a ``--pre-route`` script that set every global clock net to 0.65
@@ -50,8 +56,9 @@ that the picture does not name, the trackers, mailbox, reply queue and flash
 updater among them), ``placement_legend.txt`` its colours and cell counts,
 ``pnr_seed4_excerpt.txt`` lines of the seed 4 log of run 12,
 ``heatmap_excerpt.txt`` the router heatmap of the run 11 netlist at
-iteration 6 and ``paths_excerpt.txt`` the estimated paths of run 12, seed 1,
-grouped by unit.
+iteration 6, ``paths_excerpt.txt`` the estimated paths of run 12, seed 1,
+grouped by unit, and ``pnr_run14_excerpt.txt`` lines of the logs of run 14.
+Runs 13 to 15 wrote no placement, so the picture is that of run 12.
 
 2 Result
 ========
@@ -135,6 +142,52 @@ After packing, 64405cc uses 65,321 TRELLIS_COMB (78%), 52,869 TRELLIS_FF
 (63%), 1,207 TRELLIS_RAMW (11%) and 158 DP16KD (75%). The run 12 netlist uses 65,734
 TRELLIS_COMB (78%), 53,729 TRELLIS_FF (64%), 1,207 TRELLIS_RAMW and 158
 DP16KD after packing.
+
+Runs 13 to 15 never reached routing. The static placer spreads the cells
+until the logic overlap is about 10% (600 to 630 iterations) and then
+legalises every cell strictly. On the run 12 netlist (75,953 cells, 78%)
+that step finishes, but it did not finish in 66 minutes on the netlist of
+run 13 (87,015 cells, 92%), in 60 minutes on that of run 14 (82,710 cells,
+85%) or in 70 minutes on that of run 15 (86,647 cells, 86%), on any
+seed. The HeAP placer on the run 14 netlist, seed 1, stopped with an error
+in its second legalisation::
+
+   ERROR: Unable to find legal placement for cell 'core.g_mac[2].rx_hold.rst_out_TRELLIS_FF_Q'
+   of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+and again without the attempt limit (``--placer-heap-cell-placement-timeout
+0``) it was still in that legalisation after 95 minutes. The cell
+is the output flip-flop of a reset synchronizer in the ``rx_clk`` domain of
+port 2, beside the RX pins, where the eight RX front ends and their FIFOs
+share the band of block RAM row 46. Run 14 has 2,002 control sets (clock,
+LSR, CE) over 53,589 flip-flops, 499 of them with a single flip-flop, and
+365 distinct LSR nets: 136 from reset synchronizers, 176 from logic that
+synthesis maps onto the synchronous set and reset.
+
+The resources of 1ad890a (run 14) after synthesis per unit are given in the
+following table. The rebuilds are 1,657 and 660 LUTs smaller than at
+b2eb841 and the eight MACs 3,339 smaller; the ICMP error translation had
+added about 11,400.
+
+============================================== =========== ========= ======== ========
+Unit                                           Estimate    LUTs      BRAM est DP16KD
+============================================== =========== ========= ======== ========
+Gigabit MAC, FIFOs, counters                   2,000 x 8   13,325    32       32
+Header parser and field extractor              1,800 x 2   4,037     0        0
+Prefix trie engine and shifter                 6,000 x 2   11,799    72       67
+Header rebuild, checksum fix, payload buffer   3,000 x 2   21,092    16       17
+Fragment tracker                               1,200 x 2   2,626     8        4
+Exception hash and SRAM controller             2,500       2,524     4        0
+Register bus, counters, flash updater          3,000       5,274     8        10
+arbiters, admissions, crossing FIFOs, other    \-          7,091     \-       28
+total                                          45,500      67,768    140      158
+============================================== =========== ========= ======== ========
+
+After packing, 1ad890a uses 71,748 TRELLIS_COMB (85%), 54,692 TRELLIS_FF
+(65%), 1,271 TRELLIS_RAMW (12%) and 158 DP16KD. Run 15 synthesizes 0cb48bc
+with ``-nowidelut``, which removes the 5,725 PFUMX wide-LUT pairs: 51,157
+LUT4 against 51,038 with them (at 1ad890a), 67,959 LUTs in all and 71,959
+TRELLIS_COMB (86%).
 
 3 Runs and Fixes
 ================
@@ -266,6 +319,36 @@ sram_clk in MHz.
        finishing and was stopped, so there is no placement estimate
      - the ICMP error translation added about 11,400 LUTs, most of it
        repeated in each of the eight rebuild contexts; see 4
+   * - \-
+     - netlist of e421197
+     - static placer, seed 1, ``--no-route``, a second block RAM plan with
+       the downstream trie levels 7 and 8, its rules, delay line and result
+       FIFO moved from row 46 to row 82
+     - estimate 50.7 / 81.2 / 64.3 / 76.0 against 65.7 / 53.8 / 76.9 / 79.8
+       with the committed plan on the same seed
+     - not adopted: row 46 holds the RX FIFOs beside the RX pins and the
+       upstream trie, and the move lengthened the downstream lookup paths
+   * - 14
+     - 1ad890a (rebuild header captures on the shared return path, smaller
+       MAC, R26 to R29)
+     - static placer, seeds 1 to 4; HeAP placer, seed 1, with and without
+       the attempt limit
+     - 67,768 LUTs, 71,748 TRELLIS_COMB (85%); the static strict
+       legalisation of 82,710 cells ran 60 minutes on every seed and was
+       stopped; HeAP could not place a reset synchronizer flip-flop of RX
+       port 2 in 10,001 attempts, and without the limit was still
+       legalising after 95 minutes
+     - 5,204 LUTs less than b2eb841, but still 7 points above run 12, the
+       last netlist that the static placer legalised
+   * - 15
+     - 0cb48bc (admission, parser and arbiter retimed), synthesized with
+       ``-nowidelut``
+     - static placer, seeds 1 to 4
+     - 67,959 LUTs, 71,959 TRELLIS_COMB (86%), no PFUMX pairs; the strict
+       legalisation of 86,647 cells ran 70 minutes on every seed and
+       was stopped
+     - the wide-LUT pairs are not what holds the legalisation; the flow
+       keeps the wide LUTs
 
 4 Causes Still Open
 ===================
@@ -290,10 +373,19 @@ row 70). The write copies and the block RAM plan remove both, and the
 placement of run 12 is visibly ordered, but the overuse still turns at about
 16,000 wires. With 78% of the TRELLIS_COMB in use, router2 finds no detour
 for the band. With the ICMP error translation (run 13, 92%) the static
-placer no longer legalises the placement in an hour. The remaining fixes reduce logic and wiring in the pipelines
-themselves: one header assembler for the four rebuild contexts (the largest
-unit at 7,209 LUTs against an estimate of 3,000), and the job and quote
-beats kept beside the rebuild. The trie already carries only the key bits of
+placer no longer legalises the placement in an hour, and after the rebuild
+and MAC cuts of runs 14 and 15 (85% and 86%) it still does not. The RX pins
+of all eight PHYs lie at y 38 to 53, beside row 46, and in the run 12
+placement the RX logic of port 0 (367 cells on ``rx_clk[0]``) is spread from
+x 0 to 75 and y 5 to 89 because the edge beside its pins is full; the HeAP
+failure of run 14 is a flip-flop of that kind. The remaining fixes reduce
+logic and wiring in the pipelines themselves, down to the 78% at which run
+12 legalised and below: a per-context header store filled from the
+rebuild's shared return path, with one output merge instead of four per
+pipeline (the rebuilds hold 21,092 LUTs against an estimate of 6,000), the
+job and quote beats kept beside the rebuild, the core-side slices and
+mailbox mux of each MAC (about 400 LUTs and 690 flip-flops per port), and
+fewer control sets in the RX clock domains beside the pins. The trie already carries only the key bits of
 the levels still to come, because synthesis removes the rest (64 to 4 bits
 per stage upstream in the run 12 netlist).
 
@@ -318,7 +410,9 @@ bitstream (``make flash-images`` fails plainly), routed crossing check
 (``make full-crossings``) or picture of a routed placement. Run 11 did not
 include the upstream fragment translation of 7a4315a. Run 12 does not
 include the design review fixes of c87ed20 or the shorter lookup of e36e20c,
-and run 13 was placed on two seeds only and never reached routing.
+and run 13 was placed on two seeds only and never reached routing. Runs 14
+and 15 never left the placer, so they give no placement estimate or
+congestion figure.
 The router2 weights were tried in the two settings of section 1 only, and the
 block RAM plan in one arrangement. The HeAP placer was
 tried on 894f181 (seed 1: core_clk estimate 57.1 MHz, 33,009 overused wires

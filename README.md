@@ -78,7 +78,7 @@ TRELLIS_COMB after packing.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 27 targets pass in 17 min 12 s on this machine with other work running (19 min 2 s at a167219) | b2eb841, `bash .ci/run` in a fresh clone with an empty HOME |
+| CI: lint, every unit test, model and driver tests, pin and document checks, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 27 targets pass in 17 min 40 s on this machine with other work running (17 min 12 s at b2eb841) | c5ff58f, `bash .ci/run` in a fresh clone with an empty HOME |
 | Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset) | 1,977 checks, 0 failed | 0cb48bc, `make tb-top` (in CI) |
 | Top-level testbench, all cases | 22 of 22 cases pass in full: accounting, bad_fcs, core_reset, dmr, domain_resets, drops, egress, exceptions, flash_update, frag_tracker, fragments, frame_sizes, hop_limit, icmp_errors, latency, mailbox, mtu, no_rule, punt, rule_commit, rules256, smoke | 0cb48bc and 1ad890a, the testbench binary of `make tb-top-build` on each case of `tests/cases/`, one process per case |
 | Latency, last byte in to first byte out, 2 us limit with idle egress (design review R3, R4, R18) | case latency (every ingress port busy, 64 and 1518 bytes, both directions, then with an egress flooded): 0 of 72 frames above 2 us, worst 1,988.7 ns (upstream 1518 bytes, 11 ns under the limit), mean 1,720.9 ns; downstream worst 1,662.2 ns; the first TX word reaches the preamble in 103 to 109 ns (135 to 151 ns at b2eb841, 2 frames above 2 us) | 0cb48bc and 1ad890a, case latency through the testbench binary of `make tb-top-build`; stage table by `make latency-stages`, see `runs/latency/` and the specification, Measured latency |
@@ -108,7 +108,7 @@ TRELLIS_COMB after packing.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 66 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
+| Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 70 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
 | Out of context, admission and rebuild (target 133 MHz) | up 116.9, 121.1, 114.1 and 115.7 MHz, down 106.3, 101.2, 101.1 and 104.3 MHz (seeds 1 to 4), every seed above the 100 MHz clock but below the target; at b2eb841 up 100.6/111.6/115.5/99.5 and down 83.9/90.3/97.0/97.7. The admission's command queue, epoch and record paths were retimed and the rebuild's header captures moved to its shared return path; the remaining worst paths are the admission's slot take through the epoch bump and the rebuild's error type, byte count and checksum enables | 0cb48bc, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3 4"`; no run record |
 | Out of context, arbiter, buffer and parser together (target 133 MHz) | up 127.0, 124.8, 122.3 and 128.0 MHz, down 123.1, 119.7, 122.6 and 124.2 MHz (seeds 1 to 4; at b2eb841 up 119.7/122.1/118.2/125.3, down 115.4/115.7/111.1/116.4). The parser's L4 sum loop is the worst path (8.0 to 8.4 ns) | working tree of the retiming of 0cb48bc on 8647350 (its corein RTL is that of 0cb48bc), `make ooc-corein COREIN_OOC_SEEDS="1 2 3 4"` |
 | Size against the requirement's 45,500 LUT estimate | 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 1ad890a, `make synth`, `make full-resources`, `make pack` |
