@@ -68,6 +68,12 @@ Command                                  Action
                                          ``expect`` line; frames sent by the
                                          listed ports are left out of the
                                          limit and the latency figures
+``latency_class NAME``                   later expected frames count in the
+                                         latency class NAME (the rest of the
+                                         line) until the next
+                                         ``latency_class``, and NAME ``-``
+                                         returns them to the default classes
+                                         (see 4.3)
 ``end``                                  end of case; every expected frame must
                                          have been seen and no other frame sent
 ======================================== ======================================
@@ -381,9 +387,15 @@ error_latency   yes  ICMP errors ending together on the four ports of a
                      pipeline, each to its own idle egress port: six rounds of
                      ICMPv6 destination unreachable upstream and four of ICMPv4
                      port unreachable downstream, quoting UDP, TCP or echo with
-                     8 to 28 bytes of inner data, with a 2 us limit
-frag_errors     no   the six upstream rounds of error_latency with every quote
-                     a first fragment behind an inner Fragment header
+                     8 to 28 bytes of inner data, then upstream TCP quotes of 8
+                     and 16 bytes and UDP quotes with a zero checksum of 8, 16
+                     and 28 bytes, with a 2 us limit
+frag_errors     yes  the six upstream rounds of error_latency with every quote
+                     a first fragment behind an inner Fragment header, then TCP
+                     first fragments of 8, 16 and 20 bytes, UDP first
+                     fragments with a zero checksum of 16 and 20 bytes and
+                     later UDP fragments at offset 185 with 16 to 64 bytes,
+                     with a 2 us limit
 domain_resets   yes  RX reset of each port with traffic on it and on three other
                      ports, then a frame starting in the first RX cycle after
                      a reset of the idle port; TX, lookup and SRAM resets with
@@ -410,6 +422,20 @@ verdicts        yes  IPv6 UDP with a zero checksum, unfragmented and as a first
                      after a drain; the later fragments of all these find no
                      entry
 =============== ==== ============================================================
+
+In the cases error_latency and frag_errors every round sends four errors of
+one length, which end within one RX clock period. The rounds after the first
+ten of error_latency and the first six of frag_errors have one quote shape and
+length each, and every shape and length is sent in four rounds about 34 us
+apart, because the latency of the last of the four errors depends on the
+phases of the RX clocks, which drift apart by 40 to 200 ppm. Every expected
+frame is in the latency class of its quote shape (for example ``upstream, TCP
+8-16 whole`` or ``upstream, later fragment``). A TCP quote of 8 or 16 bytes is
+the start of a 32-byte segment, so the inner header keeps the length of the
+whole segment and the quote holds no checksum. The specification does not
+exempt the quote of a later fragment from the port check, so its payload holds
+a port of the subscriber's set where the inner destination port would be, as
+the reference model reads it.
 
 The line-rate runs are written by ``tools/gen_cases.py --line-rate DIR``
 into the build folder, because each is a few megabytes, and run by ``make
@@ -503,8 +529,12 @@ does not check bus turnaround between the relay and the SRAM.
 runs the CI cases, each in its own process. It fails at once when no ``relay_top`` module is found.
 ``make tb-top-full`` runs every case. The program reports each failure with
 the vector line and time, then ``case NAME: N passed, N failed`` per case, and
-exits with status 1 when any case has a failure or no passing check. Its
-options are given in the following table.
+exits with status 1 when any case has a failure or no passing check. Ahead of
+that line it prints the mean and worst latency of the case and, when there is
+more than one, of each latency class with the line of its worst frame. A
+frame without a named class is counted by its egress side (``upstream`` for
+the IPv4 ports) and its length (``minimum frames`` up to 128 bytes, ``long
+frames`` above). Its options are given in the following table.
 
 =============================== ==================================================
 Option                          Effect

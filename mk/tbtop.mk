@@ -5,7 +5,7 @@
 TBTOP_DIR     ?= $(BUILD)/tbtop
 TBTOP_SOURCES ?= $(shell find rtl -name '*.v' | sort)
 TBTOP_CI      := smoke exceptions bad_fcs domain_resets core_reset bucket_readback \
-                 error_latency port_sets verdicts
+                 error_latency frag_errors port_sets verdicts
 TBTOP_CASES   ?= $(foreach name,$(TBTOP_CI),tests/cases/$(name).vec)
 TBTOP_BIN     := $(TBTOP_DIR)/obj/Vrelay_top
 TBTOP_CPP     := tb/top/tb_top.cpp tb/top/tb_models.cpp

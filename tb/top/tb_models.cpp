@@ -39,6 +39,12 @@ static std::string port_text(int port, const char *what) {
     return "port " + std::to_string(port) + ": " + what;
 }
 
+static std::string nanoseconds(ps_t delay) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.1f", delay / 1000.0);
+    return text;
+}
+
 // =============================================================================
 // PhyRx
 // =============================================================================
@@ -268,8 +274,10 @@ void PhyTx::finish() {
             if (latency_->trace)
                 std::fprintf(latency_->trace, "%llu tx_start %d %llu\n", (unsigned long long)frame_start_, port_,
                              (unsigned long long)want.rx_sequence);
-            std::string name = std::string(port_ >= 4 ? "upstream" : "downstream") +
-                               (want.frame.size() > 128 ? ", long frames" : ", minimum frames");
+            std::string name = want.latency_class;
+            if (name.empty())
+                name = std::string(port_ >= 4 ? "upstream" : "downstream") +
+                       (want.frame.size() > 128 ? ", long frames" : ", minimum frames");
             Latency::Class &group = latency_->classes[name];
             group.frames++;
             group.total += delay;
@@ -284,9 +292,9 @@ void PhyTx::finish() {
                 latency_->worst_line = want.line;
             }
             if (latency_->limit && delay > latency_->limit)
-                tally_->fail(where + port_text(port_, "latency of ") + std::to_string(delay / 1000) +
+                tally_->fail(where + port_text(port_, "latency of ") + nanoseconds(delay) +
                              " ns from last byte in to first byte out, limit " +
-                             std::to_string(latency_->limit / 1000) + " ns");
+                             std::to_string(latency_->limit / 1000) + " ns (" + name + ")");
         }
         return;
     }

@@ -170,6 +170,7 @@ class PhyTx {
         int group;
         int ingress;
         bool any_order;
+        std::string latency_class;
     };
 
     void setup(int port, Tally *tally, Latency *latency) {
@@ -178,8 +179,9 @@ class PhyTx {
         latency_ = latency;
     }
     void expect(const std::vector<uint8_t> &frame, const std::vector<uint8_t> &mask, int line,
-                uint64_t rx_sequence, int group = -1, int ingress = -1, bool any_order = false) {
-        expected_.push_back({frame, mask, line, rx_sequence, group, ingress, any_order});
+                uint64_t rx_sequence, int group = -1, int ingress = -1, bool any_order = false,
+                const std::string &latency_class = "") {
+        expected_.push_back({frame, mask, line, rx_sequence, group, ingress, any_order, latency_class});
     }
     void expect_anywhere(const std::vector<uint8_t> &frame, const std::vector<uint8_t> &mask, int line) {
         anywhere_.push_back({frame, mask, line, 0, -1, -1, true});

@@ -54,8 +54,8 @@ static const uint32_t REG_COUNTER_HI = 0x000062;
 // Test vector commands
 // =============================================================================
 
-enum Op { SPI_WRITE, SPI_READ, SPI_POLL, RX, RX_BAD_FCS, RX_GAP, EXPECT, COUNTER, WAIT_US, DRAIN, RESET, LATENCY_LIMIT, END,
-          LOSSY, LOST, COUNTER_RANGE, IDENTITY, RELEASE, BOARD_RESET, RX_AFTER_RESET };
+enum Op { SPI_WRITE, SPI_READ, SPI_POLL, RX, RX_BAD_FCS, RX_GAP, EXPECT, COUNTER, WAIT_US, DRAIN, RESET, LATENCY_LIMIT,
+          LATENCY_CLASS, END, LOSSY, LOST, COUNTER_RANGE, IDENTITY, RELEASE, BOARD_RESET, RX_AFTER_RESET };
 
 // Flash model and pin commands, numbered apart from the others
 enum FlashOp {
@@ -319,6 +319,12 @@ static std::string parse_line(const std::string &raw, int number, std::vector<Co
             ok = parse_number(words[i], 10, value) && value < 8;
             command.b |= 1ull << value;
         }
+    } else if (name == "latency_class" && args >= 1) {
+        // the name is the rest of the line, one space between words
+        command.op = LATENCY_CLASS;
+        command.group = words[1];
+        for (size_t i = 2; i < words.size(); i++)
+            command.group += " " + words[i];
     } else if (name == "end" && args == 0) {
         command.op = END;
     } else if (int found = parse_flash_command(words, command)) {
@@ -407,6 +413,7 @@ class Bench {
 
     Losses losses_;
     int lossy_group_ = -1;
+    std::string latency_class_;
     int last_rx_port_ = -1;
     bool armed_[DOMAINS] = {};
     bool seen_high_[DOMAINS] = {};
@@ -578,10 +585,13 @@ void Bench::run() {
                     "worst %.1f ns (line %d)\n",
                     latency_.frames, latency_.total / 1000.0 / latency_.frames, latency_.worst / 1000.0,
                     latency_.worst_line);
+    int width = 30;
+    for (const auto &entry : latency_.classes)
+        width = std::max(width, (int)entry.first.size());
     if (latency_.classes.size() > 1)
         for (const auto &entry : latency_.classes)
-            std::printf("    %-30s %5" PRIu64 " frames, mean %.1f ns, worst %.1f ns (line %d)\n", entry.first.c_str(),
-                        entry.second.frames, entry.second.total / 1000.0 / entry.second.frames,
+            std::printf("    %-*s %5" PRIu64 " frames, mean %.1f ns, worst %.1f ns (line %d)\n", width,
+                        entry.first.c_str(), entry.second.frames, entry.second.total / 1000.0 / entry.second.frames,
                         entry.second.worst / 1000.0, entry.second.line);
     if (options_.rates)
         report_rates();
@@ -704,12 +714,16 @@ void Bench::step_commands() {
         case EXPECT:
             // An expected frame answers the frame received just before it
             tx_[command.port].expect(command.frame, command.mask, command.line, rx_sequence_, lossy_group_,
-                                     last_rx_port_);
+                                     last_rx_port_, false, latency_class_);
             pc_++;
             break;
         case LATENCY_LIMIT:
             latency_.limit = command.a * 1000;
             latency_.exempt = (uint8_t)command.b;
+            pc_++;
+            break;
+        case LATENCY_CLASS:
+            latency_class_ = command.group == "-" ? "" : command.group;
             pc_++;
             break;
         case WAIT_US:
@@ -928,7 +942,8 @@ bool Bench::step_flash(const Command &command) {
         blocked_ = true;
         return true;
     case EXPECT_ANY:
-        tx_[command.port].expect(command.frame, command.mask, command.line, rx_sequence_, -1, -1, true);
+        tx_[command.port].expect(command.frame, command.mask, command.line, rx_sequence_, -1, -1, true,
+                                 latency_class_);
         return false;
     case EXPECT_ANYWHERE:
         tx_[command.port].expect_anywhere(command.frame, command.mask, command.line);

@@ -5,8 +5,9 @@
 import struct
 
 from model import Relay, codes
-from model.packet import (PROTO_ICMP4, PROTO_ICMP6, PROTO_UDP, echo_rest, fill,
-                          icmp4, icmp6, ip4, ipv4, ipv6, udp)
+from model.packet import (PROTO_FRAGMENT, PROTO_ICMP4, PROTO_ICMP6, PROTO_TCP, PROTO_UDP,
+                          echo_rest, fill, fragment_header, icmp4, icmp6, ip4, ipv4, ipv6,
+                          tcp, udp)
 
 from independent import header4_ok, l4_ok6, split4, split6, sums_to_ones
 from test_translate import CE, CE4, REMOTE4, REMOTE6, down_frame, up_frame
@@ -128,3 +129,60 @@ def test_upstream_error_unknown_code(config):
     original = ipv6(REMOTE6, CE, PROTO_UDP, udp(53, 1232, fill(20), REMOTE6, CE, 6))
     message = icmp6(1, 7, bytes(4), original, CE, REMOTE6)
     assert Relay(config).process(0, up_frame(config, message, PROTO_ICMP6)).verdict == codes.ICMP_UNSUPPORTED
+
+
+# -----------------------------------------------------------------------------
+# Upstream quote shapes
+# -----------------------------------------------------------------------------
+
+def upstream_inner(config, original):
+    message = icmp6(1, 4, bytes(4), original, CE, REMOTE6)
+    result = Relay(config).process(0, up_frame(config, message, PROTO_ICMP6))
+    assert result.verdict == codes.TRANSLATE
+    _, _, icmp = split4(result.frames[0][1])
+    assert sums_to_ones(icmp)
+    inner = icmp[8:]
+    assert header4_ok(inner[:20])
+    return inner
+
+
+def test_upstream_short_tcp_quote(config):
+    # a 32-byte segment quoted to 16 bytes holds no checksum, to 18 bytes it does
+    segment = tcp(443, 1232, fill(12), REMOTE6, CE, 6)
+    translated = tcp(443, 1232, fill(12), REMOTE4, CE4, 4)
+    for length in (8, 16, 18):
+        inner = upstream_inner(config, ipv6(REMOTE6, CE, PROTO_TCP, segment)[:40 + length])
+        assert inner[2:4] == struct.pack(">H", 20 + 32) and inner[9] == PROTO_TCP
+        expected = segment[:length] if length < 18 else translated[:length]
+        assert inner[20:] == expected
+
+
+def test_upstream_zero_udp_quote(config):
+    datagram = udp(53, 1232, fill(12), REMOTE6, CE, 6, zero_checksum=True)
+    inner = upstream_inner(config, ipv6(REMOTE6, CE, PROTO_UDP, datagram))
+    assert inner[20:] == datagram
+
+
+def test_upstream_first_fragment_quote(config):
+    # inner fragment: identification low bits, MF and offset kept, DF clear
+    segment = tcp(443, 1232, fill(12), REMOTE6, CE, 6)
+    translated = tcp(443, 1232, fill(12), REMOTE4, CE4, 4)
+    original = ipv6(REMOTE6, CE, PROTO_FRAGMENT,
+                    fragment_header(PROTO_TCP, 0, True, 0x5A123) + segment)
+    for length, expected in ((8, segment[:8]), (16, segment[:16]), (20, translated[:20])):
+        inner = upstream_inner(config, original[:48 + length])
+        assert struct.unpack(">HHH", inner[2:8]) == (20 + 32, 0xA123, 0x2000)
+        assert inner[20:] == expected
+    datagram = udp(53, 1232, fill(12), REMOTE6, CE, 6, zero_checksum=True)
+    inner = upstream_inner(config, ipv6(REMOTE6, CE, PROTO_FRAGMENT,
+                                        fragment_header(PROTO_UDP, 0, True, 7) + datagram))
+    assert inner[20:] == datagram
+
+
+def test_upstream_later_fragment_quote(config):
+    # no L4 header in the quote: the payload is copied as it is
+    data = struct.pack(">HH", 53, 1232) + fill(36)
+    original = ipv6(REMOTE6, CE, PROTO_FRAGMENT, fragment_header(PROTO_UDP, 185, True, 9) + data)
+    inner = upstream_inner(config, original)
+    assert struct.unpack(">HHHBB", inner[2:10]) == (20 + 40, 9, 0x2000 | 185, 64, PROTO_UDP)
+    assert inner[20:] == data
