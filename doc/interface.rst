@@ -340,8 +340,9 @@ the relay's outputs float from the start of the configuration.
 An erase or program that the flash has taken goes on after a command that
 FLASH_ABORT, the timeout or a core reset ended, and a configuration started
 meanwhile would read neither image. A FLASH_REBOOT write is therefore ignored,
-and sets command_error, from such a command until a status poll of a later
-command reads bit 0 clear. The updater keeps no record of the flash across a
+and sets command_error, from such a command until the first status poll that
+reads bit 0 clear. That poll can be the last one of the stopped command
+itself, when the abort comes during its last byte and it ends normally. The updater keeps no record of the flash across a
 core reset, so the refusal also holds from every core reset, the one after
 configuration included, whether or not a command was running. A status read
 (op 1) repeated until FLASH_RESULT bit 0 is clear allows the reboot.
@@ -630,7 +631,8 @@ Code Name                  Frame
                            or longer than 1,534 bytes without FCS
 3    unsupported           VLAN tag, IPv4 options, IPv6 extension header other
                            than Fragment, other EtherType or L4 protocol,
-                           group address other than ARP or neighbour discovery
+                           group address other than ARP or unfragmented
+                           neighbour discovery
 4    malformed             IHL below 5, bad IPv4 header checksum, IPv4 total
                            length below 20, IP length beyond the end of the
                            frame, IPv6 UDP with a zero checksum, ICMP error

@@ -32,8 +32,10 @@ Every frame received with a good FCS is classified by its header. The relay
 accepts untagged Ethernet II frames addressed to the port's own MAC address,
 to broadcast or to multicast. The handling of each class is given in the following
 table. A frame that is dropped is counted once, under the drop reason given.
-A broadcast or multicast frame is punted when it is ARP or neighbour discovery
-and dropped as unsupported otherwise.
+A broadcast or multicast frame is punted when it is ARP or unfragmented
+neighbour discovery and dropped as unsupported otherwise. A neighbour
+discovery message that carries a Fragment header is therefore dropped, as
+RFC 6980, Section 5 has a node silently ignore it.
 
 ==================================================== ================================= ================
 Frame                                                Action                            Drop reason

@@ -222,7 +222,7 @@ malformed (version, payload length)                  malformed (version, IHL bel
 unsupported (extension header, L4 protocol)          unsupported (options)
 malformed (unfragmented L4 shorter than its header,  destination RELAY_IPV4 punted
 UDP with zero checksum)
-neighbour discovery punted                           unsupported (L4 protocol)
+unfragmented neighbour discovery punted              unsupported (L4 protocol)
 unsupported (other group address)                    malformed (unfragmented L4 shorter than its
                                                      header)
 frag_tiny (overlapping first fragment)               unsupported (other group address)
@@ -240,6 +240,10 @@ src_mismatch                                         exception_deny
 port_set                                             no_egress
 no_egress                                            too_big
 ==================================================== ==============================================
+
+A neighbour discovery message that carries a Fragment header is not punted,
+because RFC 6980, Section 5 has a node silently ignore it, so in a group
+address frame it is dropped as unsupported (other group address).
 
 An IPv6 UDP packet with a zero checksum is dropped as malformed, because IPv6
 does not allow it. The inner header of an ICMP error is malformed when its

@@ -217,8 +217,7 @@ Measured weaknesses and open targets:
   parser's test against IPV6_MTU, while the rebuild reads IPV6_MTU again when
   the job starts, so a write of IPV6_MTU between the two can make them
   disagree for one first fragment.
-- Parser gaps: a fragmented neighbour-discovery message gives frag_icmp
-  instead of punt. A TTL or hop limit of 1 or less ranks ahead of
+- Parser gaps: a TTL or hop limit of 1 or less ranks ahead of
   unsupported (L4 protocol, extension header) and malformed (short L4) in
   both directions, against the test vectors' Order of verdicts. An IPv6
   packet to a multicast address in a frame to the port's own MAC address is
