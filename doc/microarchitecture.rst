@@ -479,6 +479,10 @@ Bits       Field
 49:42      rule_id
 305:50     upstream: ``{dst4, src4}`` in bits 113:50; downstream: ``{dst6, src6}``
 321:306    L4 segment sum from the parser
+329:322    upstream ICMP error: traffic class of the outer IPv6 header; zero
+           downstream
+334:330    upstream ICMP error: bits 1:0 of the ICMPv6 type in 334:333 and bits
+           2:0 of the ICMPv6 code in 332:330; zero downstream
 ========== ====================================================================
 
 The ``JOB`` word is assembled in the rebuild from the job beats (4.9.6).
@@ -493,7 +497,7 @@ egress queue, 1 to 3, default 3). Its ports are given in the following table.
 Port                   Dir   Width     Function
 ====================== ===== ========= =========================================
 clk, rst               in    1         ``core_clk`` and the unit's reset copy
-desc_valid, desc_data  in    1, 73     descriptor record (4.9.2), no ready
+desc_valid, desc_data  in    1, 86     descriptor record (4.9.2), no ready
 end_*                  in    \-        frame end event (valid, port, start,
                                        len, error, trunc)
 sum_*                  in    \-        L4 segment sum (valid, port, l4_sum)
@@ -766,7 +770,8 @@ A job whose L4 offset is that of an inner L4 header (job bits 39:33) is an
 ICMP error, and its protocol and fragment bits are those of the inner
 packet. The return path works out what every context needs once, as the
 header words pass: the mapped type, code and parameter field (words 4 and 5
-downstream, 6 and 7 upstream) and the inner peer address in or out of the
+downstream, the job's type and code with word 7 upstream) and the inner peer
+address in or out of the
 DMR format with its sum (word 7 downstream, words 9 and 10 upstream).
 Upstream it also sums the inner IPv4 header checksum per context as the
 fields pass (words 7, 8, 10 and 13), and the address fold takes the inner
@@ -788,15 +793,23 @@ priming pop takes. Upstream the inner L4 header then lies as a downstream L4
 header lies two phases later, so it takes the downstream field shapes.
 
 No context reads word 0, because no output word takes the destination MAC.
-An upstream error also skips its outer addresses (words 3 to 5), which only
-a translated frame needs for its L4 checksum. Before its lengths are loaded
-a context reads up to word 4, and an upstream error up to word 10, because
-its words ahead of the body are never put into the buffer. Header reads go
-ahead of the body reads of the other contexts (``read_head``), and the burst
-of a context ends with its last header read (``read_final``), so that the
-header of the next context is not held behind body reads. An upstream error
-awaits its last header word (14, or 15 behind an inner Fragment header) only
-for an inner TCP checksum, and reads it with the body otherwise. The
+An upstream error also skips word 1 and words 3 to 6, because its job brings
+the traffic class and the ICMPv6 type and code (4.9.2), and only a
+translated frame needs the outer addresses for its L4 checksum. Before its
+lengths are loaded a context reads up to word 4, and an upstream error up to
+word 13, which every translated error holds. Header reads go ahead of the
+body reads of the other contexts (``read_head``), and the burst of a context
+ends with its last header read (``read_final``), so that the header of the
+next context is not held behind body reads.
+
+The header of an upstream error ends at the inner addresses (word 12, or 13
+behind an inner Fragment header) when its inner L4 header is left as it is
+(a later fragment, or TCP cut before its checksum), and otherwise at the
+inner check word, one word later for UDP and echo and two for TCP. Its
+message words, defined below, lead: their reads go ahead of every other
+header read (``read_lead``), and a burst also ends with the last of them. The
+error starts streaming once its message words are in, and its remaining
+header reads keep their place ahead of body reads while it streams. The
 changes against an ordinary frame are given in the following table.
 
 ======================== ============================ ==============================
@@ -805,10 +818,13 @@ Value                    Downstream error             Upstream error
 output frame length      total length + 54 (+ 8 with  payload length + 14 (- 8 with
                          a Fragment header), at most  an inner Fragment header)
                          1,294
-input words read         1 to byte 1,254 (1,246) at   all but 0 and 3 to 5
+input words read         1 to byte 1,254 (1,246) at   all but 0, 1 and 3 to 6
                          most
-header words awaited     10                           15 (16) for inner TCP, else
-                                                      14 (15)
+header words awaited     10                           message words to stream,
+                                                      header words for the later
+                                                      words: 15 (16) for a TCP
+                                                      edit, 14 (15) for a UDP or
+                                                      echo edit, else 13 (14)
 words taking a new       input words - 1              input words - 8 (- 9)
 input word
 checksum steps           11                           11
@@ -871,14 +887,16 @@ Steps      Upstream error terms                    Run when
                                                    header word are in
 ========== ======================================= ==================================
 
-The message words are those up to the inner word, and for UDP up to word 13,
-because the UDP checksum decides the edit. ``message_done`` is set four
-cycles after the sum of the last message word, at step 8 at the earliest,
-when the IPv4 header and message sums are final, and lets out word 3 and
-the three extra words. ``calc_done`` is set at step 10 and lets out the
-later words, which carry the new inner L4 checksum. With header words read
-back to back, word 3 of an inner TCP error follows word 2 without a gap,
-that of an echo error one cycle later and that of a UDP error two.
+The message words are those up to the inner word, and for a UDP edit up to
+the UDP checksum (word 13, or 14 behind an inner Fragment header), because
+that checksum decides whether the edit is undone. ``message_done`` is set
+four cycles after the sum of the last message word, at step 8 at the
+earliest, when the IPv4 header and message sums are final, and lets out
+word 3 and the three extra words of every upstream error. The undo terms of
+steps 6 and 7 are in the message sum one cycle after step 8 starts, and
+their carry is folded back in the next cycle, before the first extra word,
+which holds the ICMPv4 checksum, is formed. ``calc_done`` is set at step 10
+and lets out the later words, which carry the new inner L4 checksum.
 
 4.5.5 Checksum steps
 ~~~~~~~~~~~~~~~~~~~~
@@ -945,7 +963,8 @@ following table, with the words of an error in parentheses.
 ============= ================ ================ ===================================
 Load          Downstream word  Upstream word    Fields
 ============= ================ ================ ===================================
-class         1                1                traffic class or type of service
+class         1                1 (none, from    traffic class or type of service
+                               the job)
 hop           2                2                hop limit or TTL, DF; downstream
                                                 also identification, M flag and
                                                 offset
@@ -1291,7 +1310,18 @@ Bits       Field
 72         too big: downstream fragment with DF set whose IPv6 result, Fragment
            header included, exceeds IPV6_MTU (the rebuild drops it as
            too_big); zero upstream
+80:73      upstream: traffic class (word 1, bits 11:4); zero downstream
+85:81      upstream: bits 1:0 of the ICMPv6 type in 85:84 and bits 2:0 of the
+           ICMPv6 code in 83:81 (word 6), when the frame is not a fragment;
+           zero downstream
 ========== ====================================================================
+
+The last two fields serve only the rebuild of an upstream ICMP error, which
+then reads neither word 1 nor word 6. A field whose word the frame does not
+reach, and the ICMPv6 field of a fragment, hold the value of an earlier frame
+of the port. Bits 1:0 of the type and 2:0 of the
+code tell apart every type and code that the parser lets through as
+translatable (RFC 7915, Section 5.2), with type 4 as 0.
 
 4.9.3 Lookup request
 ~~~~~~~~~~~~~~~~~~~~
@@ -1363,8 +1393,10 @@ starts the frame when both are complete.
 ====== ========================================================================
 Beat   Bits
 ====== ========================================================================
-0      ``JOB`` bits 49:0 in 49:0, L4 segment sum in 65:50
-1 to N address word 0 to N - 1 in 63:0 (N = 1 up, 4 down)
+0      ``JOB`` bits 49:0 in 49:0, L4 segment sum in 65:50, ``JOB`` bits 334:330
+       (ICMPv6 type and code of an upstream error) in 70:66
+1 to N address word 0 to N - 1 in 63:0 (N = 1 up, 4 down), ``JOB`` bits
+       329:322 (traffic class of an upstream error) in 71:64
 ====== ========================================================================
 
 4.10 reply_queue
@@ -1424,7 +1456,7 @@ fragments. The ports are given in the following table.
 Port              Dir   Width  Function
 ================= ===== ====== ==================================================
 clk, rst          in    1      ``core_clk`` and the admission's reset copy
-in_desc_*         in    1, 73  record from the parser
+in_desc_*         in    1, 86  record from the parser
 in_key            in    55     fragment key, valid with the record
 in_sum_*          in    \-     L4 sum from the parser
 in_end_*          in    \-     frame end event from the arbiter
@@ -1614,7 +1646,7 @@ Port            Dir   Width    Function
 clk, rst        in    1        ``core_clk`` and the unit's reset copy
 relay_ipv4      in    32       RELAY_IPV4, registered at the pipeline
 sn_*            in    \-       snoop stream (valid, port, first, index, data)
-desc_valid,     in    1, 73    descriptor record
+desc_valid,     in    1, 86    descriptor record
 desc_data
 end_*           in    \-       frame end event (valid, port, len, error, trunc)
 cnt_in_valid,   in    1, 12    admission counter lane

@@ -882,24 +882,31 @@ emits a 62-byte result in two full turns (32 cycles), so it totals 1,387.3 ns.
 
 An ICMP error is translated from more header words than a frame, and they
 are read through the same read port of the payload buffer. No context reads
-word 0, and an upstream error does not read its outer addresses (words 3 to
-5), which only a translated frame needs. The header reads per frame and the
-reads that the last of four frames ending together waits for are given in
-the following table. A header burst ends with the last header word, so the
-other contexts' headers do not wait behind its body reads.
+word 0. An upstream error reads neither word 1 nor its outer addresses and
+ICMPv6 type (words 3 to 6), because the parser passes its traffic class and
+ICMPv6 type and code on in the job. Its first output words need only its
+message sum, so its message words lead: they are read ahead of every other
+header word, and the error starts streaming when they are in. The header
+reads per frame and the reads that the last of four frames ending together
+waits for are given in the following table. A header burst ends with the
+last header word, and that of an upstream error also with its last message
+word, so the other contexts' headers do not wait behind its body reads.
 
-============================= ============ ==================
-Frame                         Header reads Reads, last of four
-============================= ============ ==================
-upstream, translated          8            32
-upstream ICMPv6 error         10, TCP 11   40, TCP 44
-                              (11, 12)     (44, 48)
-downstream, translated        6            24
-downstream ICMPv4 error       9            36
-============================= ============ ==================
+============================= ============ ============ ==================
+Frame                         Header reads Lead reads   Reads, last of four
+============================= ============ ============ ==================
+upstream, translated          8            8            32
+upstream ICMPv6 error         7 to 9 (8    7, UDP edit  28, UDP edit 32
+                              to 10)       8 (8, 9)     (32, 36)
+downstream, translated        6            6            24
+downstream ICMPv4 error       9            9            36
+============================= ============ ============ ==================
 
-The figures in parentheses hold for an inner Fragment header, and an
-upstream error quoting TCP waits for one header word more. Upstream, the
+The figures in parentheses hold for an inner Fragment header. An upstream
+error that leaves its inner L4 header as it is (a later fragment, or TCP cut
+before its checksum) reads 7 header words, one that edits a UDP or echo
+header 8 and one that edits TCP 9. Only a UDP edit has a message word more,
+the UDP checksum, which decides whether the edit is undone. Upstream, the
 ICMPv4 checksum takes the change of the inner checksum from the inner
 address and port terms as their words pass, so the error's first words wait
 for its message sum and not for the inner checksum. Downstream, the message

@@ -42,7 +42,8 @@ test-coreout:
 # The drain fault planted back, a context that leaves its drain while a read
 # is granted, must be caught. Upstream drain rounds of seed 5 reach a grant in
 # the first drain cycle on the current RTL; other seeds and the downstream
-# rounds may not, so this run shows that the check still sees the fault.
+# rounds may not, so this run shows that the check still sees the fault. Only
+# the job-take check counts, because another failure would hide a miss.
 COREOUT_DRAIN_FAULT := s/if (inflight == 3.d0 \&\& !ret_valid \&\& !read_grant) begin/if (inflight == 3'd0 \&\& !ret_valid) begin/
 
 .PHONY: coreout-drain-fault
@@ -59,9 +60,10 @@ coreout-drain-fault:
 	    $(subst rtl/core/rebuild_context.v,$(COREOUT_BUILD)/drain_fault/rebuild_context.v,$(COREOUT_RTL))
 	@vvp -n $(COREOUT_BUILD)/drain_fault/tb.vvp +vectors=$(COREOUT_BUILD)/drain_fault/vectors.txt \
 	    +log=$(COREOUT_BUILD)/drain_fault/sim.log +seed=$(COREOUT_SEED) > $(COREOUT_BUILD)/drain_fault/vvp.out 2>&1; \
-	caught=$$(grep -m1 -E 'FAIL|ERROR' $(COREOUT_BUILD)/drain_fault/vvp.out); \
+	caught=$$(grep -m1 'takes a job with' $(COREOUT_BUILD)/drain_fault/vvp.out); \
 	if [ -n "$$caught" ]; then echo "coreout-drain-fault: planted fault caught: $$caught"; \
-	else echo "coreout-drain-fault: planted fault not caught"; exit 1; fi
+	else echo "coreout-drain-fault: planted fault not caught by the job-take check" \
+	    "$$(grep -m1 -E 'FAIL|ERROR' $(COREOUT_BUILD)/drain_fault/vvp.out)"; exit 1; fi
 
 # Planted faults in copies of the RTL and the vectors: each must add a
 # failure to those of the unchanged design

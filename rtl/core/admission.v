@@ -102,7 +102,7 @@ module admission #(
     localparam [4:0] HOLD_LIMIT = 5'd19;
 
     // descriptor record
-    localparam REC_W = 66;
+    localparam REC_W = 79;
     `define REC_VERDICT  4:0
     `define REC_START    13:5
     `define REC_PROTO    21:14
@@ -117,6 +117,8 @@ module admission #(
     `define REC_INDEX    56:48
     `define REC_CHECK    64:57
     `define REC_TOO_BIG  65
+    `define REC_CLASS    73:66
+    `define REC_ICMP     78:74
 
     // request builder command, bits 31:3 are the request header
     localparam CMD_W = 32;
@@ -124,10 +126,12 @@ module admission #(
     `define CMD_PORT     10:9
     `define CMD_HEADER   31:3
 
-    // queued job, job beat 0 and the address slot
-    localparam ENTRY_W = SLOT_W + 66;
-    `define ENT_BEAT     65:0
-    `define ENT_SLOT     ENTRY_W-1:66
+    // queued job, job beat 0, the traffic class of an upstream error and
+    // the address slot
+    localparam ENTRY_W = SLOT_W + 79;
+    `define ENT_BEAT     70:0
+    `define ENT_CLASS    78:71
+    `define ENT_SLOT     ENTRY_W-1:79
 
     // ------------------------------------------------------------------------
     // Functions
@@ -436,6 +440,8 @@ module admission #(
     assign desc_record[`REC_INDEX]   = desc_data_in[`PREC_TRACK_INDEX];
     assign desc_record[`REC_CHECK]   = desc_data_in[`PREC_FLOW];
     assign desc_record[`REC_TOO_BIG] = desc_data_in[`PREC_TOO_BIG];
+    assign desc_record[`REC_CLASS]   = desc_data_in[`PREC_CLASS];
+    assign desc_record[`REC_ICMP]    = desc_data_in[`PREC_ICMP];
 
     // The record is written into its queue a cycle after it arrives, from
     // registers, so the issue test ends in a flop beside the issue logic
@@ -886,6 +892,8 @@ module admission #(
     assign entry_new[`JOB_FIRST_FRAG] = snap_desc[`REC_FIRST];
     assign entry_new[`JOB_RULE]       = snap_rule;
     assign entry_new[`JOBB_L4_SUM]    = snap_sum;
+    assign entry_new[`JOBB_ICMP]      = snap_desc[`REC_ICMP];
+    assign entry_new[`ENT_CLASS]      = snap_desc[`REC_CLASS];
     assign entry_new[`ENT_SLOT]       = snap_slot;
 
     // The row at queue_wr is free, because a queue holds at most three of its
@@ -944,6 +952,7 @@ module admission #(
     reg        out_valid, out_first;
     reg [1:0]  out_queue;
     reg [63:0] store_word;
+    reg [7:0]  out_class;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -973,10 +982,13 @@ module admission #(
         out_first  <= send_step == 3'd0;
         out_queue  <= send_queue;
         store_word <= store_q;
+        // the entry of the next job can be loaded under the address beats
         if (out_first)
-            job_data <= {6'd0, send_entry[`ENT_BEAT]};
+            out_class <= send_entry[`ENT_CLASS];
+        if (out_first)
+            job_data <= {1'd0, send_entry[`ENT_BEAT]};
         else
-            job_data <= {8'd0, store_word};
+            job_data <= {out_class, store_word};
     end
 
     // queue fill after this cycle
@@ -1226,8 +1238,11 @@ endmodule
 `undef REC_INDEX
 `undef REC_CHECK
 `undef REC_TOO_BIG
+`undef REC_CLASS
+`undef REC_ICMP
 `undef CMD_SLOT
 `undef CMD_PORT
 `undef CMD_HEADER
 `undef ENT_BEAT
+`undef ENT_CLASS
 `undef ENT_SLOT

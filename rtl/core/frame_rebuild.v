@@ -113,6 +113,8 @@ module frame_rebuild #(
             wire                 take = job_valid && job_egress == g;
             reg  [49:0]          fields;
             reg  [15:0]          l4_sum;
+            reg  [4:0]           icmp;
+            reg  [7:0]           traffic;
             reg  [ADDRESS_W-1:0] address;
             reg  [`JOB_W-1:0]    job;
 
@@ -120,7 +122,13 @@ module frame_rebuild #(
                 if (take && beat_head) begin
                     fields <= job_data[`JOBB_HEAD];
                     l4_sum <= job_data[`JOBB_L4_SUM];
+                    icmp   <= job_data[`JOBB_ICMP];
                 end
+
+            // the traffic class of an upstream error comes with beat 1
+            always @(posedge clk)
+                if (take && beat == 3'd1)
+                    traffic <= job_data[`JOBB_CLASS];
 
             for (k = 0; k < WORDS; k = k + 1) begin : word
                 always @(posedge clk)
@@ -133,6 +141,10 @@ module frame_rebuild #(
                 job[`JOBB_HEAD]      = fields;
                 job[50 +: ADDRESS_W] = address;
                 job[`JOB_L4_SUM]     = l4_sum;
+                if (!DIRECTION) begin
+                    job[`JOB_CLASS] = traffic;
+                    job[`JOB_ICMP]  = icmp;
+                end
             end
 
             assign head_job[g*`JOB_W +: `JOB_W] = job;
@@ -244,7 +256,7 @@ module frame_rebuild #(
             job_done      <= done_grant;
         end
 
-    wire [3:0]  read_want, read_more, read_head, read_final;
+    wire [3:0]  read_want, read_more, read_head, read_lead, read_final;
     wire [10:0] read_addr  [0:3];
     wire [7:0]  read_index [0:3];
     wire [3:0]  done_request;
@@ -265,11 +277,12 @@ module frame_rebuild #(
     wire issue = burst_active && burst_left != 3'd0 && read_more[burst_context];
     wire burst_over = !issue || burst_left == 3'd1 || read_final[burst_context];
 
-    // Header reads win over body reads, round robin within each class. A
-    // context fetches at most three header bursts, so a body waits at most
-    // nine bursts behind the other three heads.
+    // Header reads win over body reads, and the lead reads of a header
+    // over its other reads, round robin within each class. A body waits at
+    // most for the header reads of the other three contexts.
+    wire [3:0] read_first  = read_want & read_lead;
     wire [3:0] read_urgent = read_want & read_head;
-    wire [3:0] read_class  = |read_urgent ? read_urgent : read_want;
+    wire [3:0] read_class  = |read_first ? read_first : |read_urgent ? read_urgent : read_want;
 
     reg  [3:0] next_pick;
     integer r;
@@ -476,6 +489,7 @@ module frame_rebuild #(
     wire [7:0]  job_proto [0:3];
     wire [31:0] job_src4  [0:3];
     wire [15:0] job_l4sum [0:3];
+    wire [4:0]  job_icmp  [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : job_field
@@ -484,6 +498,7 @@ module frame_rebuild #(
             assign job_proto[g] = job[`JOB_PROTO];
             assign job_src4[g]  = job[`JOB_SRC4];
             assign job_l4sum[g] = job[`JOB_L4_SUM];
+            assign job_icmp[g]  = job[`JOB_ICMP];
             assign job_frag[g]  = job[`JOB_FRAG];
             assign job_later[g] = job[`JOB_FRAG] && !job[`JOB_FIRST_FRAG];
             assign job_error[g] = head_error[g];
@@ -559,6 +574,7 @@ module frame_rebuild #(
     reg         error_frag [0:2];
     reg         error_tcp  [0:2];
     reg         short_tcp [0:2];
+    reg         error_plain [0:2];
     reg  [7:0]  piece_words [0:2];
 
     always @(posedge clk or posedge rst)
@@ -571,6 +587,9 @@ module frame_rebuild #(
             size_valid[1] <= size_valid[0];
             size_valid[2] <= size_valid[1];
         end
+
+    wire tcp_cut = ret_job_error && ret_job_proto == 8'd6
+                   && ret_length < (!DIRECTION && ret_job_frag ? 16'd74 : 16'd66);
 
     // step 1: the IP length and the job's frame length
     always @(posedge clk) begin
@@ -593,9 +612,10 @@ module frame_rebuild #(
         error_job[0]    <= ret_job_error;
         error_frag[0]   <= ret_job_error && ret_job_frag;
         error_tcp[0]    <= ret_job_error && ret_job_proto == 8'd6;
-        // an inner TCP header cut before its checksum is left as it is
-        short_tcp[0]    <= ret_job_error && ret_job_proto == 8'd6
-                           && ret_length < (!DIRECTION && ret_job_frag ? 16'd74 : 16'd66);
+        // an inner TCP header cut before its checksum is left as it is, and
+        // so is the inner L4 header of a later fragment
+        short_tcp[0]    <= tcp_cut;
+        error_plain[0]  <= tcp_cut || (ret_job_error && ret_job_later);
         ip_total[0]     <= ret_job_error ? ret_length - (ret_job_frag ? 16'd8 : 16'd0)
                          : ret_length + (fragment_in ? 16'd12 : 16'd20);
         frame_len       <= ret_job_len;
@@ -627,6 +647,7 @@ module frame_rebuild #(
         error_frag[1]   <= error_frag[0];
         error_tcp[1]    <= error_tcp[0];
         short_tcp[1]    <= short_tcp[0];
+        error_plain[1]  <= error_plain[0];
         in_words        <= ip_end[16:3] + {13'd0, ip_end[2:0] != 3'd0};
         out_last[1]     <= out_length[10:3] + {7'd0, out_length[2:0] != 3'd0} - 8'd1;
         out_bytes[1]    <= out_length[2:0];
@@ -647,6 +668,7 @@ module frame_rebuild #(
         error_frag[2]   <= error_frag[1];
         error_tcp[2]    <= error_tcp[1];
         short_tcp[2]    <= short_tcp[1];
+        error_plain[2]  <= error_plain[1];
         out_last[2]     <= out_last[1];
         out_bytes[2]    <= out_bytes[1];
         too_short[2]    <= too_short[1];
@@ -660,12 +682,13 @@ module frame_rebuild #(
 
     // An upstream fragment holds its L4 header one word later, and a
     // downstream error its inner L4 checksum in word 8 or 9. An upstream
-    // error awaits word 14 only for an inner TCP checksum, one word later
-    // behind an inner Fragment header.
-    wire [7:0] head_words = error_job[2] ? (DIRECTION ? 8'd10 : 8'd14 + {7'd0, error_frag[2]}
-                                                               + {7'd0, error_tcp[2]})
-                          : HEAD_WORDS + {7'd0, fragment_up[2]};
-    wire [7:0] head_need  = (read_limit < head_words) ? read_limit : head_words;
+    // error ends its header at the inner addresses (word 12, one later
+    // behind an inner Fragment header) when its inner L4 header is left as
+    // it is, and otherwise at the inner check word (13, or 14 for TCP).
+    wire [7:0] inner_words = error_plain[2] ? 8'd0 : 8'd1 + {7'd0, error_tcp[2]};
+    wire [7:0] head_words  = error_job[2] ? (DIRECTION ? 8'd10 : 8'd13 + {7'd0, error_frag[2]} + inner_words)
+                           : HEAD_WORDS + {7'd0, fragment_up[2]};
+    wire [7:0] head_need   = (read_limit < head_words) ? read_limit : head_words;
 
     // ------------------------------------------------------------------------
     // Old IPv6 address sum, complemented, shared by the contexts
@@ -901,11 +924,11 @@ module frame_rebuild #(
     end
 
     // Upstream (RFC 7915, Section 5.2): the ICMPv4 type and code from the
-    // ICMPv6 type and code of word 6 and the pointer or MTU of word 7, and
-    // the inner source taken out of the DMR format from words 9 and 10
+    // ICMPv6 type and code of the job and the pointer or MTU of word 7, and
+    // the inner source taken out of the DMR format from words 9 and 10. The
+    // job holds the low two bits of the type (1 to 4) and three of the code,
+    // which the parser has found translatable.
     wire        up_error = !DIRECTION && ret_valid && ret_job_error;
-    reg  [7:0]  up_type [0:3];
-    reg  [7:0]  up_code [0:3];
     reg  [31:0] up_part [0:3];
 
     // IPv4 address bits that word 9 carries, per DMR length
@@ -920,16 +943,13 @@ module frame_rebuild #(
                         | {32{dmr_kind[5]}} & ret_data[47:16];
 
     always @(posedge clk) begin
-        if (up_error && ret_index == 8'd6) begin
-            up_type[ret_context] <= ret_data[15:8];
-            up_code[ret_context] <= ret_data[7:0];
-        end
         if (up_error && ret_index == 8'd9)
             up_part[ret_context] <= part_9;
     end
 
-    wire [7:0]  v6_type = up_type[ret_context];
-    wire [7:0]  v6_code = up_code[ret_context];
+    wire [4:0]  v6_icmp = job_icmp[ret_context];
+    wire [7:0]  v6_type = {5'd0, v6_icmp[4:3] == 2'd0, v6_icmp[4:3]};
+    wire [7:0]  v6_code = {5'd0, v6_icmp[2:0]};
     wire [31:0] v6_rest = ret_data[47:16];
 
     reg  [7:0]  type_4, code_4, pointer_4;
@@ -1121,7 +1141,8 @@ module frame_rebuild #(
     // inner sum. The words of a dropped frame can still be on their way when
     // the next job of the context starts, so its first beat flushes them.
     // last header word of an error, as the context awaits them
-    wire [7:0]  error_last = DIRECTION ? 8'd9 : 8'd13 + {7'd0, ret_job_frag} + {7'd0, ret_job_proto == 8'd6};
+    wire [7:0]  error_tail = !context_edit[ret_context] ? 8'd0 : 8'd1 + {7'd0, ret_job_proto == 8'd6};
+    wire [7:0]  error_last = DIRECTION ? 8'd9 : 8'd12 + {7'd0, ret_job_frag} + error_tail;
     reg  [2:0]  lag_valid;
     reg  [1:0]  lag_context [0:2];
     reg  [7:0]  lag_index   [0:2];
@@ -1332,6 +1353,7 @@ module frame_rebuild #(
                 .read_want       (read_want[g]),
                 .read_more       (read_more[g]),
                 .read_head       (read_head[g]),
+                .read_lead       (read_lead[g]),
                 .read_final      (read_final[g]),
                 .read_addr       (read_addr[g]),
                 .read_index      (read_index[g]),

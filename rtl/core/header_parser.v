@@ -336,6 +336,11 @@ module header_parser #(
     // rebuild, which keeps the byte mask off this path.
     reg         error_kind  [0:3];
     reg  [15:0] error_port  [0:3];
+
+    // upstream traffic class and ICMPv6 type and code, so that the rebuild
+    // of an error need not read words 1 and 6
+    reg  [7:0]  up_class    [0:3];
+    reg  [4:0]  up_icmp     [0:3];
     wire        error_frame  = error_kind[p];
 
     // The restart is decided at the word before the one whose pair is
@@ -514,8 +519,10 @@ module header_parser #(
                 etype[p] <= etype_w;
 
             if (UP) begin
-                if (at1)
-                    ver_ok[p] <= w[15:12] == 4'd6;
+                if (at1) begin
+                    ver_ok[p]   <= w[15:12] == 4'd6;
+                    up_class[p] <= w[11:4];
+                end
                 if (at2) begin
                     end_mark[p]   <= {1'b0, w_plen} + 17'd46;
                     ip_last[p]    <= {1'b0, w_plen} + 17'd45;
@@ -555,6 +562,7 @@ module header_parser #(
                         l4_port[p]    <= w[15:0];
                         code_ok[p]    <= v6_code;
                         code_pointer[p] <= v6_pointer;
+                        up_icmp[p]    <= {w_b54[1:0], w_code6[2:0]};
                         error_kind[p] <= proto_icmp[p] && v6_error;
                     end
                 end
@@ -917,6 +925,8 @@ module header_parser #(
         record[`PREC_PORT_CHECK]  = 1'b1;
         record[`PREC_FLOW]        = flow_part[p];
         record[`PREC_TOO_BIG]     = !UP && df_big[p];
+        record[`PREC_CLASS]       = !UP ? 8'd0 : at1 ? w[11:4] : up_class[p];
+        record[`PREC_ICMP]        = !UP ? 5'd0 : at6 && !frag[p] ? {w_b54[1:0], w_code6[2:0]} : up_icmp[p];
     end
 
     // The flags go to the tracker as they stand, and the tracker takes the

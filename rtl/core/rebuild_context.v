@@ -34,6 +34,7 @@ module rebuild_context #(
     output wire               read_want,
     output wire               read_more,
     output reg                read_head,
+    output reg                read_lead,
     output reg                read_final,
     output wire [10:0]        read_addr,
     output wire [7:0]         read_index,
@@ -133,6 +134,7 @@ module rebuild_context #(
 
     // protocol class, registered when the job is taken
     reg is_tcp, is_udp, is_icmp;
+    reg l4_edit;
 
     // upstream fragment, L4 data one word later behind the Fragment header
     reg fragment_up;
@@ -159,7 +161,7 @@ module rebuild_context #(
     localparam LOAD_INNER_C  = 8;
     localparam LOAD_FRAGMENT = 9;
 
-    reg  [7:0]  ip_class;
+    reg  [7:0]  class_read;
     reg         ip_df;
     reg         echo_type, echo_request;
     reg  [15:0] l4_check;
@@ -174,7 +176,7 @@ module rebuild_context #(
 
     always @(posedge clk) begin
         if (field_load[LOAD_CLASS])
-            ip_class <= DIRECTION ? ret_data[7:0] : ret_data[11:4];
+            class_read <= DIRECTION ? ret_data[7:0] : ret_data[11:4];
         if (field_load[LOAD_HOP]) begin
             hop_new <= field_hop;
             ip_df   <= !DIRECTION || ret_data[30];
@@ -188,6 +190,9 @@ module rebuild_context #(
         if (field_load[LOAD_CHECK])
             l4_check <= field_check;
     end
+
+    // the job holds the traffic class of an upstream error
+    wire [7:0] ip_class = !DIRECTION && is_error ? job_data[`JOB_CLASS] : class_read;
 
     // IPv4 fragment fields, downstream only
     always @(posedge clk)
@@ -406,17 +411,19 @@ module rebuild_context #(
     wire [5:0] held       = {1'b0, stock} + {3'b000, inflight};
 
     // Word 0 is never read, because no output word takes the destination
-    // MAC. An upstream error also skips its outer addresses (words 3 to 5),
-    // which only a translated frame needs for its L4 checksum.
+    // MAC. An upstream error also skips word 1 and words 3 to 6, because the
+    // job brings its traffic class and ICMPv6 type and code, and only a
+    // translated frame needs the outer addresses for its L4 checksum.
     localparam [7:0] FIRST_READ = 8'd1;
-    wire       skip_outer = !DIRECTION && is_error && read_next == 8'd2;
-    wire [7:0] read_after = skip_outer ? 8'd6 : read_next + 8'd1;
-    wire [7:0] read_skips = !DIRECTION && job_error ? FIRST_READ + 8'd3 : FIRST_READ;
+    wire       up_error_job = !DIRECTION && job_error;
+    wire       skip_outer   = !DIRECTION && is_error && read_next == 8'd2;
+    wire [7:0] read_after   = skip_outer ? 8'd7 : read_next + 8'd1;
+    wire [7:0] read_first   = up_error_job ? 8'd2 : FIRST_READ;
+    wire [7:0] read_skips   = up_error_job ? 8'd6 : FIRST_READ;
 
     // Before its lengths are known a context reads up to word 4, and an
-    // upstream error up to word 10, because its words ahead of the body are
-    // never put into the buffer.
-    wire [7:0] first_limit = !DIRECTION && job_error ? 8'd11 : 8'd5;
+    // upstream error up to word 13, which every translated error holds.
+    wire [7:0] first_limit = !DIRECTION && job_error ? 8'd14 : 8'd5;
 
     wire       more_kept  = reading && read_after < read_limit;
     wire       more_idle  = reading && read_next < read_limit;
@@ -425,27 +432,43 @@ module rebuild_context #(
 
     // Reads of the header words go ahead of the body reads of the other
     // contexts, because a frame waits for its header before its first word.
-    // Only an inner TCP checksum lies in the last header word of an upstream
-    // error, so the other errors read it with the body.
+    // An upstream error reads its inner L4 header with the body unless it
+    // edits it, and only an inner TCP checksum lies in word 14.
     localparam [7:0] HEAD_READS = DIRECTION ? 8'd7 : 8'd9;
     wire       [7:0] head_reads = HEAD_READS + {7'd0, fragment_up}
                               + (!is_error ? 8'd0 : DIRECTION ? 8'd3
-                                 : 8'd5 + {7'd0, inner_fragment} + {7'd0, is_tcp});
+                                 : 8'd4 + {7'd0, inner_fragment} + (l4_edit ? 8'd1 + {7'd0, is_tcp} : 8'd0));
+
+    // The header of an upstream error leads with the words of its message
+    // sum, and the inner L4 words of an edit follow behind the message
+    // words of the other contexts, because the first five words that the
+    // MAC waits for need only the message sum.
+    wire [7:0] message_words = 8'd13 + {7'd0, inner_fragment} + {7'd0, is_udp && l4_edit};
+    wire [7:0] lead_reads    = !DIRECTION && is_error ? message_words : head_reads;
+    wire [7:0] read_coming = read_grant ? read_after : read_next;
+
+    // An upstream error streams once its message words are in, and its
+    // inner L4 words keep their header turn while it streams.
+    wire header_reading = state == S_HEAD || (!DIRECTION && is_error && state == S_STREAM);
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             read_head <= 1'b0;
-        else
-            read_head <= state == S_IDLE ? job_valid
-                       : state == S_HEAD && (read_grant ? read_after : read_next) < head_reads;
+            read_lead <= 1'b0;
+        end else begin
+            read_head <= state == S_IDLE ? job_valid : header_reading && read_coming < head_reads;
+            read_lead <= state == S_IDLE ? job_valid : state == S_HEAD && read_coming < lead_reads;
+        end
 
     // The burst of the last header read ends with it, so that the header of
-    // the next context is not held behind body reads.
+    // the next context is not held behind body reads, and so does the burst
+    // of the last lead read.
     always @(posedge clk or posedge rst)
         if (rst)
             read_final <= 1'b0;
         else
-            read_final <= state == S_HEAD && (read_grant ? read_after : read_next) == head_reads - 8'd1;
+            read_final <= header_reading && (read_coming == head_reads - 8'd1
+                                             || read_coming == lead_reads - 8'd1);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -486,7 +509,6 @@ module rebuild_context #(
 
     // the inner L4 header of an error is edited (first fragment, checksum
     // present and not a zero UDP checksum)
-    reg  l4_edit;
     wire inner_edit = l4_edit && !udp_zero;
     assign l4_editing = l4_edit;
 
@@ -839,18 +861,20 @@ module rebuild_context #(
     localparam SUMS_IN = DIRECTION ? TRAIL : TRAIL + 1;
     reg  [4:0] head_trail;
 
-    // Upstream, the message sum of an edited error is complete once the
-    // sums of the words up to the inner word are in (up to the UDP checksum,
-    // which decides the edit). message_done is set four cycles after the
-    // last of them and lets out the IPv4 header word and the extra words.
-    // Step 6 waits for every header word only to undo an edit, and step 8
-    // always, so that calc_done still marks the inner sum final.
-    wire [7:0] message_words = 8'd13 + {7'd0, inner_fragment} + {7'd0, is_udp};
+    // Upstream, the message sum of an error is complete once the sums of
+    // the words up to the inner addresses are in (up to the UDP checksum of
+    // an edit, which decides whether the edit is undone). message_done is
+    // set four cycles after the last of them and lets out the IPv4 header
+    // word and the extra words. Step 6 waits for every header word only to
+    // undo an edit, and step 8 always, so that calc_done still marks the
+    // inner sum final. The undo terms of steps 6 and 7 are in the message
+    // sum in the cycle after step 8 and their carry is folded in the next,
+    // ahead of the extra word that carries the checksum.
     wire [7:0] message_need  = head_need < message_words ? head_need : message_words;
     reg        message_full;
     reg  [5:0] message_trail;
     wire       error_wait    = DIRECTION ? step_hot[5] && !head_trail[TRAIL]
-                             : (step_hot[6] && !(inner_edit ? message_trail[0] : head_trail[SUMS_IN]))
+                             : (step_hot[6] && !(edit_undo ? head_trail[SUMS_IN] : message_trail[0]))
                                || (calc_step == 5'd8 && !head_trail[SUMS_IN]);
     wire       calc_run      = !calc_done && (is_error ? (state == S_HEAD || state == S_STREAM) && length_ready
                                                          && !error_wait
@@ -947,14 +971,14 @@ module rebuild_context #(
                     buffer_wr <= buffer_wr + 5'd1;
             end
             stock <= stock + {4'd0, buffer_put} - {4'd0, pop};
-            head_in <= length_ready && returned >= head_need;
+            head_in <= length_ready && returned >= (!DIRECTION && is_error ? message_need : head_need);
             head_full <= state != S_IDLE && length_ready
                          && returned + {7'd0, ret_valid} >= head_need;
             head_trail <= state == S_IDLE ? 5'd0 : {head_trail[3:0], head_full};
             message_full  <= !DIRECTION && is_error && state != S_IDLE && length_ready
                              && returned + {7'd0, ret_valid} >= message_need;
             message_trail <= state == S_IDLE ? 6'd0 : {message_trail[4:0], message_full};
-            if (!DIRECTION && is_error && inner_edit && message_trail[5] && calc_step >= 5'd8)
+            if (!DIRECTION && is_error && message_trail[5] && calc_step >= 5'd8)
                 message_done <= 1'b1;
             if (pop) begin
                 buffer_rd <= buffer_rd + 5'd1;
@@ -1033,7 +1057,7 @@ module rebuild_context #(
                 S_IDLE:
                     if (job_valid) begin
                         state        <= S_HEAD;
-                        read_next    <= FIRST_READ;
+                        read_next    <= read_first;
                         returned     <= read_skips;
                         length_ready <= 1'b0;
                         head_in      <= 1'b0;

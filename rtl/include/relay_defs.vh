@@ -164,7 +164,9 @@
 `define PREC_TRACK             62:61
 `define PREC_TRACK_INDEX       71:63
 `define PREC_TOO_BIG           72
-`define PREC_W                 73
+`define PREC_CLASS             80:73
+`define PREC_ICMP              85:81
+`define PREC_W                 86
 
 // Tracker actions in the record (tracker to admission)
 `define TRK_NONE               2'd0
@@ -209,7 +211,9 @@
 `define JOB_SRC6               177:50
 `define JOB_DST6               305:178
 `define JOB_L4_SUM             321:306
-`define JOB_W                  322
+`define JOB_CLASS              329:322
+`define JOB_ICMP               334:330
+`define JOB_W                  335
 
 // ---------------------------------------------------------------------------
 // Beat links
@@ -230,6 +234,8 @@
 
 `define JOBB_HEAD              49:0
 `define JOBB_L4_SUM            65:50
+`define JOBB_ICMP              70:66
+`define JOBB_CLASS             71:64
 
 `define UP_REQ_BEATS           4
 `define DN_REQ_BEATS           2

@@ -79,6 +79,12 @@ flags and L4 sum are all defined), L4 for the verdicts of rules 7 and 9 to 10
 upstream and 11 to 13 downstream (everything except the key), VERDICT for the
 rest, and VERDICT for every drop of an ICMP error in a to e.
 
+Traffic class and ICMPv6 type and code: an upstream record carries the
+traffic class from byte 14 bits 3:0 and byte 15 bits 7:4, and bits 1:0 of
+byte 54 (type) above bits 2:0 of byte 55 (code) unless byte 20 is 44 (a
+fragment). A field is checked only where the frame holds its bytes, and the
+type and code not in a fragment. Downstream both are zero.
+
 Fragment key: a fragment whose verdict is translate, hop_limit, frag_icmp,
 frag_tiny or frag_zero_udp and that is a first fragment with MF set is of kind
 first, and a later fragment with the verdict translate is of kind follow. The
@@ -176,6 +182,21 @@ def fragment_key(result, frame, direction):
     result.last = 1 - more
     result.hash = fold(key, 52)
     return result
+
+
+def record_extras(frame, direction):
+    """Traffic class and ICMPv6 bits of the record, each with a checked flag."""
+    if direction != 0:
+        return 0, 1, 0, 1
+    traffic = icmp = 0
+    traffic_known = icmp_known = 0
+    if len(frame) >= 16:
+        traffic = (frame[14] & 0x0F) << 4 | frame[15] >> 4
+        traffic_known = 1
+    if len(frame) >= 56 and frame[20] != 44:
+        icmp = (frame[54] & 0x3) << 3 | (frame[55] & 0x7)
+        icmp_known = 1
+    return traffic, traffic_known, icmp, icmp_known
 
 
 def classify(frame, direction, own_mac, relay_ipv4):

@@ -408,6 +408,11 @@ def expected(frame, error, trunc, direction, port):
     value |= result.kind << 366
     value |= result.last << 368
     value |= result.hash << 369
+    traffic, traffic_known, icmp, icmp_known = model.record_extras(seen, direction)
+    value |= traffic << 421
+    value |= icmp << 429
+    value |= traffic_known << 434
+    value |= icmp_known << 435
     return value, result.verdict
 
 
@@ -449,7 +454,7 @@ def main():
         with open(os.path.join(out_dir, "rx_p%d.hex" % port), "w") as f:
             f.writelines("%018x\n" % w for w in words_out)
         with open(os.path.join(out_dir, "exp_p%d.hex" % port), "w") as f:
-            f.writelines("%106x\n" % v for v in expect_out)
+            f.writelines("%110x\n" % v for v in expect_out)
         counts.append((len(words_out), len(frames)))
 
     with open(os.path.join(out_dir, "cfg.hex"), "w") as f:

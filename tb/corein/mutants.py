@@ -85,9 +85,13 @@ FAULTS = [
      "rtl/core/header_parser.v",
      "wire        inner_before  = UP ? (inner_nh44[p] ? at11 : at10) : at5;",
      "wire        inner_before  = UP ? (inner_nh44[p] ? at10 : at10) : at5;"),
+    ("traffic class taken one bit high", 0, "rtl/core/header_parser.v",
+     "up_class[p] <= w[11:4];", "up_class[p] <= w[12:5];"),
+    ("ICMPv6 code bits taken one bit high", 0, "rtl/core/header_parser.v",
+     "up_icmp[p]    <= {w_b54[1:0], w_code6[2:0]};", "up_icmp[p]    <= {w_b54[1:0], w_code6[3:1]};"),
 ]
 
-# name, direction, case file, line, bit of the 368-bit expected word; a line
+# name, direction, case file, line, bit of the 440-bit expected word; a line
 # of None takes the first frame that needs a lookup
 CASE_FAULTS = [
     ("expected verdict changed in the case", 0, "exp_p2.hex", 40, 275),
@@ -114,6 +118,15 @@ def run_test(work, direction, rtl_files, case_dir):
 def main():
     work_root, case_root = sys.argv[1], sys.argv[2]
     missed = 0
+
+    # A fault counts as caught only against an unchanged design that passes
+    for direction in (0, 1):
+        work = os.path.join(work_root, "base%d" % direction)
+        os.makedirs(work, exist_ok=True)
+        passed, detail = run_test(work, direction, RTL, os.path.join(case_root, "d%d" % direction))
+        if not passed:
+            print("BROKEN unchanged RTL fails direction %d: %s" % (direction, detail))
+            sys.exit(1)
 
     for index, (name, direction, path, original, planted) in enumerate(FAULTS):
         work = os.path.join(work_root, "rtl%d" % index)
@@ -152,7 +165,7 @@ def main():
         if line is None:
             line = next(n for n, text in enumerate(lines) if (int(text, 16) >> 338) & 3 == 2)
         value = int(lines[line], 16) ^ (1 << bit)
-        lines[line] = "%092x" % value
+        lines[line] = "%110x" % value
         open(target, "w").write("\n".join(lines) + "\n")
         passed, detail = run_test(work, direction, RTL, work)
         if passed:

@@ -31,7 +31,7 @@ module tb_corein;
     reg  [7:0]   dmr_len;
 
     reg  [69:0]  rx_mem  [0:4*MAX_WORDS-1];
-    reg  [423:0] exp_mem [0:4*MAX_FRAMES-1];
+    reg  [439:0] exp_mem [0:4*MAX_FRAMES-1];
     reg  [47:0]  cfg_mem [0:17];
     integer      n_words  [0:3];
     integer      n_frames [0:3];
@@ -180,6 +180,8 @@ module tb_corein;
     integer hs_writes;
     integer keys_rebuilt;
     integer fragment_keys;
+    integer class_checks;
+    integer icmp_checks;
     reg [1:0] frag_kind;
 
     // Header store model. Every snoop word 0 to 7 is queued per port and
@@ -259,7 +261,7 @@ module tb_corein;
     // Per-cycle checks
     // ------------------------------------------------------------------------
     integer    port, slot, frame, index, words, level, expect_verdict, k;
-    reg [423:0] want;
+    reg [439:0] want;
     reg [69:0] stream;
     reg [8:0]  start;
     reg [2047:0] text;
@@ -270,7 +272,7 @@ module tb_corein;
     integer     pend_port;
     integer     pend_frame;
     reg [8:0]   pend_start;
-    reg [423:0] pend_want;
+    reg [439:0] pend_want;
     integer     pend_slot;
 
     reg         rec_valid;
@@ -278,7 +280,7 @@ module tb_corein;
     integer     rec_port;
     integer     rec_frame;
     reg [8:0]   rec_start;
-    reg [423:0] rec_want;
+    reg [439:0] rec_want;
     integer     rec_slot;
 
     // Header words of a frame and the addresses realigned from them
@@ -356,6 +358,17 @@ module tb_corein;
             end
             if (frag_kind != `FK_NONE)
                 fragment_keys = fragment_keys + 1;
+
+            // Traffic class and ICMPv6 type and code, where the frame holds them
+            if ((rec_want[434] && desc_data[`PREC_CLASS] !== rec_want[428:421]) ||
+                (rec_want[435] && desc_data[`PREC_ICMP] !== rec_want[433:429])) begin
+                $sformat(text, "port %0d frame %0d class %h icmp %h expected %h %h (checked %b %b)",
+                         rec_port, rec_frame, desc_data[`PREC_CLASS], desc_data[`PREC_ICMP],
+                         rec_want[428:421], rec_want[433:429], rec_want[434], rec_want[435]);
+                fail(text);
+            end
+            class_checks = class_checks + rec_want[434];
+            icmp_checks  = icmp_checks + rec_want[435];
 
             // A record that appears while the parser is in reset belongs to
             // a frame that ended at the reset edge. Its slot is the reset
@@ -954,6 +967,8 @@ module tb_corein;
         hs_writes = 0;
         keys_rebuilt = 0;
         fragment_keys = 0;
+        class_checks = 0;
+        icmp_checks = 0;
         for (v = 0; v < 32; v = v + 1)
             verdict_count[v] = 0;
         for (v = 0; v < 3; v = v + 1)
@@ -1027,6 +1042,8 @@ module tb_corein;
             fail("too few keys rebuilt from the header store");
         if (fragment_keys < 20)
             fail("too few fragment keys");
+        if (class_checks < desc_count / 2 || icmp_checks < desc_count / 4)
+            fail("too few records with their class and ICMPv6 fields checked");
 
         $display("direction %0d: %0d frames, %0d descriptors, %0d words checked, %0d cycles",
                  DIRECTION, total_frames, desc_count, checked_words, cycle);
@@ -1034,6 +1051,8 @@ module tb_corein;
                  level_count[0], level_count[1], level_count[2], abandoned);
         $display("header store writes %0d, keys rebuilt from the store %0d, fragment keys %0d",
                  hs_writes, keys_rebuilt, fragment_keys);
+        $display("records with the traffic class checked %0d, with the ICMPv6 type and code %0d",
+                 class_checks, icmp_checks);
         $display("full-ring cycles %0d %0d %0d %0d, full-queue cycles %0d",
                  full_cycles[0], full_cycles[1], full_cycles[2], full_cycles[3],
                  queue_full_cycles);

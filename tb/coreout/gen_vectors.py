@@ -32,6 +32,17 @@ def field(value, low, width):
     return (value & ((1 << width) - 1)) << low
 
 
+def parser_fields(frame, direction):
+    """Traffic class and ICMPv6 type and code bits of an upstream record."""
+    if direction != UP:
+        return 0
+    traffic = (frame[14] & 0x0F) << 4 | frame[15] >> 4
+    # A fragment keeps the type and code bits of the port's former frame, so
+    # the stimulus gives zero there.
+    icmp = 0 if frame[20] == 44 else (frame[54] & 0x3) << 3 | (frame[55] & 0x7)
+    return field(traffic, 73, 8) | field(icmp, 81, 5)
+
+
 def flow_hash(flow_key):
     """XOR of the ten bytes of the flow key."""
     hashed = 0
@@ -200,7 +211,7 @@ class Batch:
             field(proto, 16, 8) | field(l4_offset, 24, 7) | field(frag, 31, 1) | \
             field(1 if frag and offset == 0 else 0, 32, 1) | \
             field(sport if direction == UP else dport, 36, 16) | \
-            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8)
+            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8) | parser_fields(frame, direction)
 
         # expected outcome
         if expect is None:
@@ -305,7 +316,7 @@ class Batch:
         record = field(V_TRANSLATE, 0, 5) | field(port, 5, 2) | field(start, 7, 9) | \
             field(inner_proto, 16, 8) | field(62, 24, 7) | field(inner_frag, 31, 1) | \
             field(inner_first, 32, 1) | field(port_key, 36, 16) | \
-            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8)
+            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8) | parser_fields(frame, self.direction)
 
         if result != V_TRANSLATE:
             expect = ("drop", result, "admission")
@@ -408,7 +419,7 @@ class Batch:
         record = field(V_TRANSLATE, 0, 5) | field(port, 5, 2) | field(start, 7, 9) | \
             field(inner_proto, 16, 8) | field(l4_offset, 24, 7) | field(inner_frag, 31, 1) | \
             field(inner_first, 32, 1) | field(port_key, 36, 16) | \
-            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8)
+            field(1, 52, 1) | field(flow_hash(flow_key), 53, 8) | parser_fields(frame, self.direction)
 
         if result != V_TRANSLATE:
             expect = ("drop", result, "admission")

@@ -105,6 +105,9 @@ FAULTS = [
     ("fold word dropped in a cycle with a checksum step", 0, "rtl/core/rebuild_context.v",
      "fold_valid && state == S_HEAD ? fold_value : 16'd0;",
      "fold_valid && state == S_HEAD && !calc_run ? fold_value : 16'd0;"),
+    ("ICMPv6 type and code of the job dropped", 0, "rtl/core/admission.v",
+     "assign entry_new[`JOBB_ICMP]      = snap_desc[`REC_ICMP];",
+     "assign entry_new[`JOBB_ICMP]      = 5'd0;"),
 ]
 
 # name, direction, field of the first frame record (F line) to change, how

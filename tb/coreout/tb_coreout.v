@@ -428,7 +428,8 @@ module tb_coreout;
                                      f_id[i], job_egress_now, f_egress[i]);
                             error(text);
                         end
-                        if (beat[71:66] != 0 || beat[`JOB_LEN] != f_len[i] ||
+                        if (beat[71] != 0 || beat[`JOBB_ICMP] != f_rec[i][`PREC_ICMP] ||
+                            beat[`JOB_LEN] != f_len[i] ||
                             beat[`JOB_PROTO] != f_rec[i][`PREC_PROTO] ||
                             beat[`JOB_L4_OFFSET] != f_rec[i][`PREC_L4_OFFSET] ||
                             beat[`JOB_FRAG] != f_rec[i][`PREC_FRAG] ||
@@ -443,9 +444,11 @@ module tb_coreout;
                 end else begin
                     if (dut.job_egress != job_egress_now)
                         error("job beats of one job with two egress ports");
-                    if (job_frame >= 0 && beat != {8'd0, address_word(job_frame, job_beat - 1)}) begin
+                    if (job_frame >= 0 && beat != {f_rec[job_frame][`PREC_CLASS],
+                                                   address_word(job_frame, job_beat - 1)}) begin
                         $sformat(text, "job address beat %0d %h of frame %0d, expected %h", job_beat,
-                                 beat, f_id[job_frame], address_word(job_frame, job_beat - 1));
+                                 beat, f_id[job_frame], {f_rec[job_frame][`PREC_CLASS],
+                                                         address_word(job_frame, job_beat - 1)});
                         error(text);
                     end
                     job_beat = job_beat == WORDS ? 0 : job_beat + 1;

@@ -116,6 +116,20 @@ module tb_mailbox;
         end
     endtask
 
+    // Traffic class and ICMPv6 type and code bits of an upstream record
+    function [`PREC_W-1:0] up_fields;
+        input integer id;
+        integer base;
+        begin
+            base = id * 2048;
+            up_fields = {`PREC_W{1'b0}};
+            if (frame_len[id] >= 16)
+                up_fields[`PREC_CLASS] = {frame_byte[base + 14][3:0], frame_byte[base + 15][7:4]};
+            if (frame_len[id] >= 56 && frame_byte[base + 20] != 8'd44)
+                up_fields[`PREC_ICMP] = {frame_byte[base + 54][1:0], frame_byte[base + 55][2:0]};
+        end
+    endfunction
+
     // ========================================================================
     // Snoop sources, one per pipeline
     // ========================================================================
@@ -192,7 +206,8 @@ module tb_mailbox;
                     desc_data[gp*`PREC_W +: `PREC_W] <= {`PREC_W{1'b0}}
                         | (is_punt_kind(frame_kind[id]) ? `V_PUNT :
                            frame_kind[id] == 4 ? `V_TRANSLATE : `DROP_UNSUPPORTED)
-                        | ({{(`PREC_W-2){1'b0}}, sn_port[gp*2 +: 2]} << 5);
+                        | ({{(`PREC_W-2){1'b0}}, sn_port[gp*2 +: 2]} << 5)
+                        | (gp == 0 ? up_fields(id) : {`PREC_W{1'b0}});
                     end_valid[gp] <= 1'b1;
                     end_port[gp*2 +: 2] <= sn_port[gp*2 +: 2];
                     end_len[gp*14 +: 14] <= frame_len[id];
