@@ -1046,18 +1046,39 @@ together and part of its gain is taken up by the rebuild (the 1518-byte
 rows).
 
 Case ``error_latency`` sends four ICMP errors that end in the same RX cycle
-on the four ports of a pipeline, each to its own idle egress port: six rounds
-upstream (ICMPv6 port unreachable quoting UDP, TCP or echo with 8 to 28 bytes
-of inner data) and four rounds downstream (ICMPv4 port unreachable). At
-637a9af, through the testbench binary of ``make tb-top-build``, the 24
-upstream errors take 1,852.4 ns on average and 1,951.2 ns at the worst, and
-the 16 downstream errors at most 1,751.7 ns. In the same run case
-``latency`` gives 1,661.1 ns on average and 1,923.0 ns at the worst over its
-72 frames. Case ``frag_errors`` repeats the upstream rounds with every quote
-a first fragment behind an inner Fragment header, which costs each error one
-header read more, so the last of four waits for four more reads. Its 24
-errors take 1,915.4 ns on average and 2,000.4 ns at the worst, so one of them
-reaches the limit and the limit is not met for such errors.
+on the four ports of a pipeline, each to its own idle egress port. Upstream
+they are ICMPv6 port unreachable quoting UDP, TCP or echo with 8 to 28 bytes
+of inner data, TCP quotes of 8 and 16 bytes that hold no checksum and UDP
+quotes with a zero checksum, and downstream ICMPv4 port unreachable. Case
+``frag_errors`` sends the upstream quotes behind an inner Fragment header:
+first fragments of each protocol, TCP first fragments of 8 to 20 bytes,
+zero-checksum UDP first fragments and later fragments. The results per class
+at 4fcf3d4 are given in the following table, in ns, from the testbench binary
+of ``make tb-top-build`` with the default seed.
+
+=========================================== ===== ===================
+Class                                       Count mean / worst
+=========================================== ===== ===================
+upstream, TCP 20-28 whole                   5     1,693.5 / 1,831.8
+upstream, TCP 8-16 whole                    32    1,724.0 / 1,818.4
+upstream, UDP whole                         10    1,764.2 / 1,855.2
+upstream, UDP zero checksum whole           48    1,737.7 / 1,858.1
+upstream, echo whole                        9     1,734.5 / 1,816.4
+upstream, TCP 20-28 first fragment          21    1,733.7 / 1,857.0
+upstream, TCP 8-16 first fragment           32    1,752.7 / 1,867.0
+upstream, UDP first fragment                10    1,849.8 / 1,895.2
+upstream, UDP zero checksum first fragment  32    1,831.2 / 1,910.5
+upstream, echo first fragment               9     1,751.4 / 1,872.4
+upstream, later fragment                    80    1,748.5 / 1,869.0
+downstream, TCP, UDP and echo               16    1,627.3 / 1,767.4
+=========================================== ===== ===================
+
+No error takes more than 2 us, and with seeds 2 to 4 the worst errors take
+1,864.2 to 1,884.4 ns (``error_latency``) and 1,916.5 to 1,928.3 ns
+(``frag_errors``). The UDP quotes are the slowest, because the UDP checksum
+is one of their message words: it decides whether the inner edit is undone,
+and an undo adds a cycle. In the same run case ``latency`` gives 1,661.1 ns
+on average and 1,923.0 ns at the worst over its 72 frames.
 
 9 Configuration Flash
 =====================

@@ -221,3 +221,81 @@ read more per error; it fails on one frame of 24 at 2,000.4 ns (mean
 wait for the inner checksum before their message checksum. The SRAM change
 of 5814ab7, which takes each read word one ``sram_clk`` cycle later, adds
 8 ns to every frame's exception table stage (144 to 152 ns).
+
+8 ICMP Errors of Every Quote Shape
+==================================
+
+Cases ``error_latency`` and ``frag_errors`` gained rounds of the upstream
+quote shapes that their first rounds lacked: whole TCP quotes of 8 and 16
+bytes, which hold no TCP checksum, zero-checksum UDP quotes, TCP and
+zero-checksum UDP first fragments and later fragments, each shape and length
+in four rounds. At 4507e0b the last of four such errors left up to 2,051 ns
+after its last byte. Three causes were found in cycle traces of the rebuild
+(a probe printing every grant, return, message and checksum event of the
+contexts, not kept):
+
+* An error without an inner L4 edit (TCP cut before its checksum, a later
+  fragment) and a zero-checksum UDP error held word 3 until ``calc_done``,
+  because ``message_done`` was set only for an edit, and the first waited for
+  header words it never uses (the inner TCP word).
+* The payload buffer's one read port was busy from the first job of a round
+  to the last header read of the fourth, so the last error waited for every
+  header read of the other three, the inner L4 words of their edits
+  included. Word 1 (traffic class) and word 6 (ICMPv6 type and code) were
+  read only for fields that the parser had already seen.
+* A context stopped at word 10 until its lengths were loaded, seven cycles
+  of the last context's reads in a round of first fragments.
+
+At 4fcf3d4 the parser passes the traffic class and the ICMPv6 type and code
+in the record and the job, so an upstream error skips words 1 and 3 to 6. Its
+header ends at the inner addresses without an edit, its message words form a
+read class ahead of the other header reads, it streams once they are in, and
+``message_done`` lets out word 3 of every upstream error. It reads up to word
+13 before its lengths are known. The results per class are given in the
+following table, in ns, from the testbench binary of ``make tb-top-build``
+with the default seed on the cases of 11692be (unchanged since).
+
+=========================================== ===== =================== ===================
+Class                                       Count 4507e0b             4fcf3d4
+                                                  mean / worst        mean / worst
+=========================================== ===== =================== ===================
+upstream, TCP 20-28 whole                   5     1,863.1 / 1,935.6   1,693.5 / 1,831.8
+upstream, TCP 8-16 whole                    32    1,908.5 / 2,010.7   1,724.0 / 1,818.4
+upstream, UDP whole                         10    1,868.2 / 1,951.2   1,764.2 / 1,855.2
+upstream, UDP zero checksum whole           48    1,873.0 / 1,971.6   1,737.7 / 1,858.1
+upstream, echo whole                        9     1,828.8 / 1,927.5   1,734.5 / 1,816.4
+upstream, TCP 20-28 first fragment          21    1,901.3 / 1,998.1   1,733.7 / 1,857.0
+upstream, TCP 8-16 first fragment           32    1,937.0 / 2,051.1   1,752.7 / 1,867.0
+upstream, UDP first fragment                10    1,936.2 / 2,000.4   1,849.8 / 1,895.2
+upstream, UDP zero checksum first fragment  32    1,911.2 / 2,032.8   1,831.2 / 1,910.5
+upstream, echo first fragment               9     1,900.7 / 1,976.5   1,751.4 / 1,872.4
+upstream, later fragment                    80    1,918.3 / 2,029.0   1,748.5 / 1,869.0
+above 2 us                                  288   29                  0
+=========================================== ===== =================== ===================
+
+The stage split of case ``frag_errors`` (``--stages`` and
+``tools/latency_stages.py``) shows the gain in the rebuild, whose stage from
+the job to the first TX word fell from 407.6 ns on average (490.0 at most)
+to 275.3 ns (400.0), and in the TX stage, 146.7 ns against 127.9 ns on
+average, because word 3 and the extra words follow word 2 sooner. The other
+stages are unchanged. With seeds 2 to 4 the worst frames are 1,864.2 to
+1,884.4 ns (``error_latency``) and 1,916.5 to 1,928.3 ns (``frag_errors``),
+against 18 to 27 failing frames of ``frag_errors`` at 4507e0b. The slowest
+class is that of the UDP quotes, whose message words include the UDP
+checksum, because it decides whether the inner edit is undone, and an undo
+adds a cycle. Downstream errors and case ``latency`` (1,923.0 ns worst) are
+unchanged.
+
+Two faults of the new fields were found by the unit tests before 4fcf3d4
+and mended there: the address beat took the traffic class of the next job
+when jobs ran back to back, which no top-level case shows because their
+errors share one class, and a record of a frame that ends in word 1 or 6
+took the port's previous value. ``make ooc-coreout`` (three seeds) gives up
+101.9, 97.3 and 104.9 MHz and down 116.9, 112.2 and 111.8 MHz, so one
+upstream seed is below the 100 MHz clock. Its worst path runs from the
+context's drop test to the buffer's word count, 7.8 ns of its 10.3 ns
+routing. ``make ooc-corein`` gives up 117.1, 133.4 and 115.3 MHz and down
+118.6, 115.9 and 117.4 MHz, against 121.4, 126.4, 129.3 and 119.0, 111.1,
+118.3 MHz for the parser of 4507e0b on this machine. The four rounds per
+shape cover only a few phases of the RX clocks, and the full-size design was
+not placed.

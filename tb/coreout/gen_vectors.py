@@ -850,6 +850,24 @@ def scenarios(direction, seed):
             else:
                 b.add(port, size=size)
         batches.append(b)
+
+        # Quotes of TCP fragments behind an inner Fragment header: first
+        # fragments of 8 to 40 bytes of TCP (the checksum is quoted from 18),
+        # some with MF clear, then later fragments. The batch is drawn last
+        # so that the batches above keep their draws.
+        b = Batch("errorstcpfrag", direction, rng, ready=80)
+        kinds = ((1, 0), (1, 3), (1, 4), (3, 0), (3, 1), (2, 0), (4, 0))
+        rests = {1: 0, 2: 1400, 3: 0, 4: 24}
+        sizes = (8, 16, 17, 18, 19, 20, 21, 23, 24, 26, 28, 31, 32, 36, 39, 40)
+        for i, size in enumerate(sizes):
+            icmp_type, code = kinds[i % len(kinds)]
+            b.add_error6(i % 4, icmp_type, code, rest=rests[icmp_type], fragment=(0, i % 5 != 4),
+                         inner_proto=TCP, inner_size=size, gap=rng.choice([0, 0, 50]))
+        for i, (fragment, size) in enumerate((((1, 1), 8), ((185, 0), 20), ((3, 1), 24),
+                                              ((8191, 0), 40))):
+            b.add_error6(i % 4, 3, 1, fragment=fragment, inner_proto=TCP, inner_size=size,
+                         gap=rng.choice([0, 50]))
+        batches.append(b)
     return batches
 
 

@@ -19,7 +19,8 @@ import sys
 RTL = ["rtl/core/admission.v", "rtl/core/frame_rebuild.v", "rtl/core/rebuild_context.v",
        "rtl/core/header_store.v", "syn/coreout/coreout_top.v"]
 
-# name, direction, file, original text, planted text
+# name, direction, file, original text, planted text, and a note for a row
+# shown to be equivalent, which is skipped
 FAULTS = [
     ("request issued with 32 free beats", 0, "rtl/core/admission.v",
      "free_ok       <= |req_free[9:6];", "free_ok       <= |req_free[9:5];"),
@@ -95,7 +96,12 @@ FAULTS = [
     ("inner TCP checksum read one word early behind a Fragment header", 0,
      "rtl/core/frame_rebuild.v",
      "load_index == (load_frag ? 8'd15 : 8'd14) && load_tcp",
-     "load_index == (load_frag ? 8'd14 : 8'd14) && load_tcp"),
+     "load_index == (load_frag ? 8'd14 : 8'd14) && load_tcp",
+     "equivalent: an upstream error never reads the loaded check word of an inner TCP "
+     "header, whose new checksum comes from the lane term of the next row"),
+    ("inner TCP checksum term dropped behind a Fragment header", 0, "rtl/core/frame_rebuild.v",
+     "if (lane_index == lane_inner + 8'd2)\n                lane_terms[0] = {lane_tcp ?",
+     "if (lane_index == lane_inner + 8'd2)\n                lane_terms[0] = {lane_tcp && !lane_frag ?"),
     ("time exceeded code not copied", 0, "rtl/core/frame_rebuild.v",
      "8'd3:    begin type_4 = 8'd11; code_4 = v6_code; end",
      "8'd3:    begin type_4 = 8'd11; code_4 = 8'd0; end"),
@@ -185,7 +191,10 @@ def main():
             sys.exit(1)
         print("direction %d: unchanged design reports %d failures" % (direction, len(baseline[direction])))
 
-    jobs = [("rtl", i, f[0], f[1], f[2:]) for i, f in enumerate(FAULTS)]
+    for fault in FAULTS:
+        if len(fault) > 5:
+            print("skipped %s: %s" % (fault[0], fault[5]))
+    jobs = [("rtl", i, f[0], f[1], f[2:5]) for i, f in enumerate(FAULTS) if len(f) == 5]
     jobs += [("vec", i, f[0], f[1], f[2:]) for i, f in enumerate(VECTOR_FAULTS)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         results = list(pool.map(lambda job: run(job, work_root, vector_dir, baseline), jobs))

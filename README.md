@@ -70,12 +70,12 @@ Figures name the commit of the code they were made on; `runs/README.md`
 lists every run record with its commit and command. The relay's function is
 built, including the translation of ICMP errors with their inner headers,
 except the 8 us hold of a later fragment that arrives before its first.
-At 637a9af every top-level case but one passes, cases latency and
-error_latency included (worst 1,923.0 and 1,951.2 ns against the 2 us
-limit); case frag_errors, four ICMPv6 errors quoting first fragments that
-end together, reaches 2,000.4 ns on one frame and fails. The full-size
+At 4fcf3d4 every top-level case passes, cases latency, error_latency and
+frag_errors included (worst 1,923.0, 1,858.1 and 1,910.5 ns against the
+2 us limit; the last two send four upstream ICMP errors of every quote shape
+that end together). The full-size
 design does not place and route, so no clock is met on the device and no
-bitstream exists; at 637a9af it fills 86% of the TRELLIS_COMB after packing.
+bitstream exists; at 4fcf3d4 it fills 87% of the TRELLIS_COMB after packing.
 The design has not been placed since 0cb48bc.
 
 ### Met
@@ -83,16 +83,16 @@ The design has not been placed since 0cb48bc.
 | What | Figure | Commit, command |
 |---|---|---|
 | CI: lint, every unit test, model and driver tests, pin and document checks, RGMII receive delay-line check, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 28 targets pass in 13 min 4 s on this machine with other work running (17 min 40 s at c5ff58f) | 637a9af, `bash .ci/run` in a fresh clone with an empty HOME |
-| Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset, bucket_readback, error_latency, port_sets, verdicts) | 2,582 checks, 0 failed | 637a9af, `make tb-top` (in CI) |
-| Top-level testbench, all cases | 26 of 27 cases pass in full: accounting, bad_fcs, bucket_readback, core_reset, dmr, domain_resets, drops, egress, error_latency, exceptions, flash_update, frag_tracker, fragments, frame_sizes, hop_limit, icmp_errors, latency, mailbox, mtu, no_rule, port_sets, punt, rule_commit, rules256, smoke, verdicts; frag_errors fails (see Open) | 637a9af, the testbench binary of `make tb-top-build` on each case of `tests/cases/`, one process per case |
-| Latency, last byte in to first byte out, 2 us limit with idle egress (design review R3, R4, R18) | case latency (every ingress port busy, 64 and 1518 bytes, both directions, then with an egress flooded): 0 of 72 frames above 2 us, worst 1,923.0 ns, mean 1,661.1 ns; case error_latency (four ICMP errors ending in the same cycle on the four ports of a pipeline, each to an idle port, both directions): 0 of 40 above 2 us, upstream worst 1,951.2 ns, downstream worst 1,751.7 ns | 637a9af, cases latency and error_latency through the testbench binary of `make tb-top-build`; stage split by `--stages` and `tools/latency_stages.py`, see `runs/latency/` (section 6) and the specification, Measured latency |
+| Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset, bucket_readback, error_latency, frag_errors, port_sets, verdicts) | 2,917 checks, 0 failed | 4fcf3d4, the testbench binary of `make tb-top-build` on each CI case (`make tb-top` in CI) |
+| Top-level testbench, all cases | all 27 cases pass in full (5,317 checks): accounting, bad_fcs, bucket_readback, core_reset, dmr, domain_resets, drops, egress, error_latency, exceptions, flash_update, frag_errors, frag_tracker, fragments, frame_sizes, hop_limit, icmp_errors, latency, mailbox, mtu, no_rule, port_sets, punt, rule_commit, rules256, smoke, verdicts | 4fcf3d4, the testbench binary of `make tb-top-build` on each case of `tests/cases/`, one process per case |
+| Latency, last byte in to first byte out, 2 us limit with idle egress (design review R3, R4, R18) | case latency (every ingress port busy, 64 and 1518 bytes, both directions, then with an egress flooded): 0 of 72 frames above 2 us, worst 1,923.0 ns, mean 1,661.1 ns; cases error_latency and frag_errors (four ICMP errors ending in the same cycle on the four ports of a pipeline, each to an idle port; upstream every quote shape of the specification's ICMP errors, whole and behind an inner Fragment header, downstream TCP, UDP and echo): 0 of 304 above 2 us, upstream worst 1,910.5 ns (UDP first fragment with a zero checksum), downstream worst 1,767.4 ns; seeds 2 to 4 worst 1,928.3 ns | 4fcf3d4, the cases through the testbench binary of `make tb-top-build`; stage split by `--stages` and `tools/latency_stages.py`, see `runs/latency/` (sections 6 and 8) and the specification, Measured latency |
 | SRAM read data taken at the timing budget's capture edge | every directory and bucket word is the one captured at L + 24.5 ns and retimed at L + 32 ns; top-level SRAM model at the budget's read window (17.911 to 21.409 ns after the sampling edge); cases exceptions, core_reset, domain_resets and the new bucket_readback (EXC_OP read-back of every bucket) pass, and fail on the former controller; unit test with three planted SRAM model faults | 637a9af, `make test-sram`, `make tb-top` |
 | SRAM DQ pad to capture flip-flop routes (timing budgets, SRAM, 0.1 to 1.5 ns) on the relay's `sram_io` | 36 routes 0.670 to 1.159 ns on a small routed design on the SRAM pins; planted routes of 1.6 and 0.05 ns caught | 637a9af, `make test-crossing-check` |
 | RGMII receive delay line (timing budgets, RGMII, Receive) | all 40 RXD and RX_CTL pads reach their IDDRX1F through a 73-tap DELAYG after packing; a packed copy with 72 taps is caught; margins 0.156 ns setup, 0.145 ns hold on the assumed figures | 637a9af, `make test-rx-delay` |
 | Verdicts of the specification's frame classes and port sets | k = 0 rules with PSID offsets keep every port (case port_sets, 137 checks); zero-checksum IPv6 UDP malformed, group MAC addresses unsupported unless ARP or ND, IHL below 5 malformed, a too_big DF first fragment frees its tracker entry (case verdicts, 115 checks) | 637a9af, `make tb-top` |
 | Rebuild drain and TX reset accounting | a context never takes a job with words in its buffer (monitor in the admission and rebuild testbench, drain rounds both ways, planted drain fault caught); a TX reset at any of 128 instants around a frame's end gives whole-and-sent or cut-and-dropped | 637a9af, `make test-coreout`, `make test-mac` |
 | FLASH_REBOOT after a core reset | refused with command_error after a reset inside an erase, a page transfer or a program, until a poll reads the flash idle; taken after it (587 checks) | 637a9af, `make test-review` |
-| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86, down 97 error frames in test-coreout, about 616 and 532 in test-corein), planted faults 29 of 29 (corein) and 34 of 34 (coreout) caught | bab895a, case icmp_errors; working tree of the change on d1aa9e9, `make test-corein test-coreout mutants-corein mutants-coreout` |
+| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86 error frames and 20 TCP fragment quotes, down 97 in test-coreout, about 616 and 532 in test-corein), the record's traffic class and ICMPv6 fields checked on every record; planted faults 31 of 31 (corein) and 37 of 37 (coreout) caught, one former coreout row (a check-word load that upstream TCP errors never read) marked equivalent and skipped | case icmp_errors at 4fcf3d4; the commit after 4fcf3d4, `make test-corein test-coreout mutants-corein mutants-coreout` |
 | Design review of the newer units (R23 to R30) | 8 findings, all fixed, each with a test in CI that fails with its fault planted back (`make test-review`, `test-mgmt`, `test-flash-boot`): a later IPv4 fragment with DF set dropped as too_big without a reply (R26), the boot image check of the configuration clock (R27), one pending mailbox trim per port (R28), the tracker's allocation number checked by waiting fragments (R29) | c87ed20; R26 to R29 at fa5fc95 and f6d06d7, see `doc/design_review.rst` |
 | 256 worst-case rules loaded at the top level (rules256, design review R7) | 43 checks pass, 23 min | 0cb48bc, `build/tbtop/obj/Vrelay_top tests/cases/rules256.vec` |
 | Domain resets at the top level | each RX port, TX, lookup and SRAM reset alone in mid-traffic, the first frame or access after release, a board reset, both accounting identities and every counter (1,612 and 268 checks) | 7a4315a, `make tb-top` |
@@ -119,10 +119,9 @@ The design has not been placed since 0cb48bc.
 | What | Figure | Commit, command |
 |---|---|---|
 | Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 70 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
-| Out of context, admission and rebuild (target 133 MHz) | up 104.1 and 113.0 MHz, down 106.8 and 111.7 MHz (seeds 1 and 2), above the 100 MHz clock but below the target; the same command on 462654f gave up 104.6/109.4 and down 111.1/112.8 on this machine, against 110.7/112.7 and 113.7/114.7 in an earlier run of the same tree, so runs and seeds spread by several MHz. At 0cb48bc (four seeds) up 114.1 to 121.1, down 101.1 to 106.3. The worst paths are in the admission and the rebuild's done and finish logic | admission and rebuild RTL of 637a9af, `make ooc-coreout COREOUT_OOC_SEEDS="1 2"`; no run record |
-| Out of context, arbiter, buffer and parser together (target 133 MHz) | up 129.6 and 127.2 MHz, down 117.0 and 127.8 MHz (seeds 1 and 2; the same command at 0cb48bc up 127.0/124.8, down 123.1/119.7). The worst path of down seed 1 is the IPv4 header check from the port select, 6.6 ns of it routing | working tree of the verdict change 02f5067 without its last parser edit (group frames ahead of the multicast punt), `make ooc-corein COREIN_OOC_SEEDS="1 2"` |
-| ICMP error latency with inner Fragment header quotes, 2 us limit | not met: case frag_errors (the upstream rounds of error_latency with every quote a first fragment) 24 frames, mean 1,915.4 ns, worst 2,000.4 ns, 1 frame at the limit. Each such error reads one header word more through the payload buffer's one read port, so the last of four waits four reads longer | 637a9af, the testbench binary of `make tb-top-build` on `tests/cases/frag_errors.vec` |
-| Size against the requirement's 45,500 LUT estimate | 68,626 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,630 FF, 158 DP16KD at 637a9af; 72,722 TRELLIS_COMB (86%) after packing; rebuilds with payload buffers 21,067, MACs 13,274. At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 637a9af and 1ad890a, `make synth`, `make full-resources`, `make pack` (at 637a9af in the CI run) |
+| Out of context, admission and rebuild (target 133 MHz) | not met, and one seed below the 100 MHz clock: up 101.9, 97.3 and 104.9 MHz, down 116.9, 112.2 and 111.8 MHz (seeds 1 to 3). The worst path of up seed 2 runs from a context's drop test to its buffer word count, 7.8 ns of its 10.3 ns routing. At 637a9af up 104.1/113.0 and down 106.8/111.7 (seeds 1 and 2); runs and seeds spread by several MHz | admission and rebuild RTL of 4fcf3d4, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3"`; `runs/latency/` section 8 |
+| Out of context, arbiter, buffer and parser together (target 133 MHz) | up 117.1, 133.4 and 115.3 MHz, down 118.6, 115.9 and 117.4 MHz (seeds 1 to 3); the parser of 4507e0b on the same machine gave up 121.4, 126.4, 129.3 and down 119.0, 111.1, 118.3. The worst path of up seed 3 runs from the port select through the record's L4 offset to a LUT RAM write enable | parser RTL of 4fcf3d4, `make ooc-corein COREIN_OOC_SEEDS="1 2 3"` |
+| Size against the requirement's 45,500 LUT estimate | 68,882 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,838 FF, 158 DP16KD at 4fcf3d4; 73,022 TRELLIS_COMB (87%) after packing; rebuilds with payload buffers 20,798, parsers 5,481, MACs 13,334 (637a9af: 68,626 LUTs, 72,722 TRELLIS_COMB). At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 4fcf3d4 and 1ad890a, `make synth`, `make full-resources`, `make pack` |
 
 ## Known issues
 
@@ -154,10 +153,11 @@ Measured weaknesses and open targets:
   85% and more (runs 13 to 15) the placers no longer legalise the placement
   at all. The design must shrink below the 78% of run 12 (`runs/full_size/`,
   Causes Still Open).
-- Latency: case latency passes with 77 ns to spare (worst 1,923.0 ns) and
-  case error_latency with 49 ns (upstream worst 1,951.2 ns). Four upstream
-  ICMP errors quoting first fragments reach 2,000.4 ns (case frag_errors,
-  fails). Four upstream frames that end together fetch their
+- Latency: case latency passes with 77 ns to spare (worst 1,923.0 ns), and
+  cases error_latency and frag_errors with 90 ns (worst 1,910.5 ns, an
+  upstream UDP first fragment with a zero checksum, whose UDP checksum is a
+  message word; 1,928.3 ns with seed 4). Each quote shape is sent in four
+  rounds only, so few phases of the RX clocks are covered. Four upstream frames that end together fetch their
   header words through the payload buffer's one read port in turn; the
   admission could fold the old address sum from the words its request
   builder already reads and spare the rebuild three header reads per frame
@@ -167,12 +167,16 @@ Measured weaknesses and open targets:
   That guard holds in every run, but the worst supply gap it must cover
   (a context's body burst behind up to 15 header bursts, about 780 ns
   upstream) is derived from the code and not proven or tested on its own.
-- Out of context the admission and rebuild (101.1 to 121.1 MHz) and the
-  arbiter and parser (119.7 to 128.0 MHz) miss the 133 MHz target set a
-  third above their 100 MHz clock, on every seed; every seed now meets the
-  100 MHz clock itself.
-- Size: 68,626 LUTs against the requirement's 45,500, 86% of the device's
-  TRELLIS_COMB after packing (637a9af). The rebuilds (21,067 with the payload
+- Out of context the admission and rebuild (97.3 to 116.9 MHz at 4fcf3d4)
+  and the arbiter and parser (115.3 to 133.4 MHz) miss the 133 MHz target set
+  a third above their 100 MHz clock on all seeds but one, and upstream seed 2
+  of the admission and rebuild (97.3 MHz) misses the clock itself, on a
+  routing-bound path.
+- The traffic class and ICMPv6 fields of an upstream record hold an earlier
+  frame's values when the frame ends before word 1 or word 6 or is a
+  fragment; only ICMP errors, which always reach word 6, use them.
+- Size: 68,882 LUTs against the requirement's 45,500, 87% of the device's
+  TRELLIS_COMB after packing (4fcf3d4). The rebuilds (20,798 with the payload
   buffers against 6,000) keep one output merge, three checksum adders,
   fragment stepping and read control per egress context; realigning words
   on the shared return path or a per-context header store filled from it

@@ -17,7 +17,7 @@ runs, the latest is named.
 | `ooc_frag/` | 34c302e (tracker, parser and admission RTL) | `make ooc-frag`; `make ooc-coreout`, `make ooc-coreout COREOUT_OOC_SEEDS="3 4"`, `make ooc-corein` beside the same at b379b3f |
 | `full_size/` | 0cb48bc with `-nowidelut` (run 15), 1ad890a (run 14), bab895a (run 13), netlist of e421197 with the flow of bd4260e (run 12), 64405cc (run 11) and 890c77a (run 10) | `make synth`, `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`, and the variants of the record |
 | `line_rate/` | 7a4315a; section 6 at 0cb48bc | `make line-rate` |
-| `latency/` | d1aa9e9 and the working tree on it (lookup, e36e20c), bab895a and its working tree (checksum steps, b2eb841), 8647350 and its working tree (TX stage), 0cb48bc; 462654f and 637a9af (ICMP errors ending together, section 7) | `make latency-stages`, `make test-lookup`, `make ooc-lookup`; `Vrelay_top --stages` on case error_latency |
+| `latency/` | d1aa9e9 and the working tree on it (lookup, e36e20c), bab895a and its working tree (checksum steps, b2eb841), 8647350 and its working tree (TX stage), 0cb48bc; 462654f and 637a9af (ICMP errors ending together, section 7); 4fcf3d4 (every quote shape, section 8) | `make latency-stages`, `make test-lookup`, `make ooc-lookup`; `Vrelay_top --stages` on cases error_latency and frag_errors |
 
 The out-of-context records before the beat links were made on the working
 tree of their unit just before the commit named.
