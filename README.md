@@ -82,8 +82,8 @@ The design has not been placed since 0cb48bc.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| CI: lint, every unit test, model and driver tests, pin and document checks, RGMII receive delay-line check, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 28 targets pass in 13 min 4 s on this machine with other work running (17 min 40 s at c5ff58f) | 637a9af, `bash .ci/run` in a fresh clone with an empty HOME |
-| Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset, bucket_readback, error_latency, frag_errors, port_sets, verdicts) | 2,917 checks, 0 failed | 4fcf3d4, the testbench binary of `make tb-top-build` on each CI case (`make tb-top` in CI) |
+| CI: lint, every unit test, model and driver tests, pin and document checks, RGMII receive delay-line check, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 28 targets pass in 9 min 21 s on this machine (13 min 4 s at 637a9af with other work running); the top-level CI cases hold 2,917 checks | 67b461d, `bash .ci/run` in a fresh clone with an empty HOME |
+| Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset, bucket_readback, error_latency, frag_errors, port_sets, verdicts) | 2,917 checks, 0 failed | 4fcf3d4, the testbench binary of `make tb-top-build` on each CI case; the same in `make tb-top` of the CI run at 67b461d |
 | Top-level testbench, all cases | all 27 cases pass in full (5,317 checks): accounting, bad_fcs, bucket_readback, core_reset, dmr, domain_resets, drops, egress, error_latency, exceptions, flash_update, frag_errors, frag_tracker, fragments, frame_sizes, hop_limit, icmp_errors, latency, mailbox, mtu, no_rule, port_sets, punt, rule_commit, rules256, smoke, verdicts | 4fcf3d4, the testbench binary of `make tb-top-build` on each case of `tests/cases/`, one process per case |
 | Latency, last byte in to first byte out, 2 us limit with idle egress (design review R3, R4, R18) | case latency (every ingress port busy, 64 and 1518 bytes, both directions, then with an egress flooded): 0 of 72 frames above 2 us, worst 1,923.0 ns, mean 1,661.1 ns; cases error_latency and frag_errors (four ICMP errors ending in the same cycle on the four ports of a pipeline, each to an idle port; upstream every quote shape of the specification's ICMP errors, whole and behind an inner Fragment header, downstream TCP, UDP and echo): 0 of 304 above 2 us, upstream worst 1,910.5 ns (UDP first fragment with a zero checksum), downstream worst 1,767.4 ns; seeds 2 to 4 worst 1,928.3 ns | 4fcf3d4, the cases through the testbench binary of `make tb-top-build`; stage split by `--stages` and `tools/latency_stages.py`, see `runs/latency/` (sections 6 and 8) and the specification, Measured latency |
 | SRAM read data taken at the timing budget's capture edge | every directory and bucket word is the one captured at L + 24.5 ns and retimed at L + 32 ns; top-level SRAM model at the budget's read window (17.911 to 21.409 ns after the sampling edge); cases exceptions, core_reset, domain_resets and the new bucket_readback (EXC_OP read-back of every bucket) pass, and fail on the former controller; unit test with three planted SRAM model faults | 637a9af, `make test-sram`, `make tb-top` |
@@ -92,7 +92,7 @@ The design has not been placed since 0cb48bc.
 | Verdicts of the specification's frame classes and port sets | k = 0 rules with PSID offsets keep every port (case port_sets, 137 checks); zero-checksum IPv6 UDP malformed, group MAC addresses unsupported unless ARP or ND, IHL below 5 malformed, a too_big DF first fragment frees its tracker entry (case verdicts, 115 checks) | 637a9af, `make tb-top` |
 | Rebuild drain and TX reset accounting | a context never takes a job with words in its buffer (monitor in the admission and rebuild testbench, drain rounds both ways, planted drain fault caught); a TX reset at any of 128 instants around a frame's end gives whole-and-sent or cut-and-dropped | 637a9af, `make test-coreout`, `make test-mac` |
 | FLASH_REBOOT after a core reset | refused with command_error after a reset inside an erase, a page transfer or a program, until a poll reads the flash idle; taken after it (587 checks) | 637a9af, `make test-review` |
-| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86 error frames and 20 TCP fragment quotes, down 97 in test-coreout, about 616 and 532 in test-corein), the record's traffic class and ICMPv6 fields checked on every record; planted faults 31 of 31 (corein) and 37 of 37 (coreout) caught, one former coreout row (a check-word load that upstream TCP errors never read) marked equivalent and skipped | case icmp_errors at 4fcf3d4; the commit after 4fcf3d4, `make test-corein test-coreout mutants-corein mutants-coreout` |
+| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86 error frames and 20 TCP fragment quotes, down 97 in test-coreout, about 616 and 532 in test-corein), the record's traffic class and ICMPv6 fields checked on every record; planted faults 31 of 31 (corein) and 37 of 37 (coreout) caught, one former coreout row (a check-word load that upstream TCP errors never read) marked equivalent and skipped | case icmp_errors at 4fcf3d4; 67b461d, `make test-corein test-coreout mutants-corein mutants-coreout` |
 | Design review of the newer units (R23 to R30) | 8 findings, all fixed, each with a test in CI that fails with its fault planted back (`make test-review`, `test-mgmt`, `test-flash-boot`): a later IPv4 fragment with DF set dropped as too_big without a reply (R26), the boot image check of the configuration clock (R27), one pending mailbox trim per port (R28), the tracker's allocation number checked by waiting fragments (R29) | c87ed20; R26 to R29 at fa5fc95 and f6d06d7, see `doc/design_review.rst` |
 | 256 worst-case rules loaded at the top level (rules256, design review R7) | 43 checks pass, 23 min | 0cb48bc, `build/tbtop/obj/Vrelay_top tests/cases/rules256.vec` |
 | Domain resets at the top level | each RX port, TX, lookup and SRAM reset alone in mid-traffic, the first frame or access after release, a board reset, both accounting identities and every counter (1,612 and 268 checks) | 7a4315a, `make tb-top` |
@@ -209,6 +209,15 @@ Measured weaknesses and open targets:
 - Test gaps found while retiming: a fault planted by removing the parser's
   `final_sum` clear at the first word of a frame, or the admission's park
   epoch compare, is not caught by the unit testbenches.
+- Test gaps around the ICMP error cases: no unit test checks that the
+  fragment tracker passes the record's traffic class and ICMPv6 fields on;
+  nothing checks that the case generator's CI list (`--list`) equals
+  TBTOP_CI; `make tb-top` starts all ten CI cases at once, one process each;
+  the coreout result checker names the first differing byte of the raw
+  frame rather than of its masked form, so it can point at a masked field.
+  The specification does not say whether the port check of a later-fragment
+  quote reads the bytes where the inner destination port would be, as the
+  relay and the model do.
 - Seen in that review and not changed: DMR_LEN takes values other than the
   six defined lengths; the rebuild contexts read PORT_MAC live for every
   word, the hazard fixed in the reply queue (R24); a write of the value that
