@@ -294,7 +294,8 @@ took the port's previous value. ``make ooc-coreout`` (three seeds) gives up
 101.9, 97.3 and 104.9 MHz and down 116.9, 112.2 and 111.8 MHz, so one
 upstream seed is below the 100 MHz clock. Its worst path runs from the
 context's drop test to the buffer's word count, 7.8 ns of its 10.3 ns
-routing. ``make ooc-corein`` gives up 117.1, 133.4 and 115.3 MHz and down
+routing. The same command at 4507e0b gives up 104.1, 113.0 and 97.6 MHz and
+down 106.8, 111.7 and 109.0 MHz, with a seed below the clock as well. ``make ooc-corein`` gives up 117.1, 133.4 and 115.3 MHz and down
 118.6, 115.9 and 117.4 MHz, against 121.4, 126.4, 129.3 and 119.0, 111.1,
 118.3 MHz for the parser of 4507e0b on this machine. The four rounds per
 shape cover only a few phases of the RX clocks, and the full-size design was

@@ -119,7 +119,7 @@ The design has not been placed since 0cb48bc.
 | What | Figure | Commit, command |
 |---|---|---|
 | Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 70 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
-| Out of context, admission and rebuild (target 133 MHz) | not met, and one seed below the 100 MHz clock: up 101.9, 97.3 and 104.9 MHz, down 116.9, 112.2 and 111.8 MHz (seeds 1 to 3). The worst path of up seed 2 runs from a context's drop test to its buffer word count, 7.8 ns of its 10.3 ns routing. At 637a9af up 104.1/113.0 and down 106.8/111.7 (seeds 1 and 2); runs and seeds spread by several MHz | admission and rebuild RTL of 4fcf3d4, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3"`; `runs/latency/` section 8 |
+| Out of context, admission and rebuild (target 133 MHz) | not met, and one seed below the 100 MHz clock: up 101.9, 97.3 and 104.9 MHz, down 116.9, 112.2 and 111.8 MHz (seeds 1 to 3). The worst path of up seed 2 runs from a context's drop test to its buffer word count, 7.8 ns of its 10.3 ns routing. The same command at 4507e0b on this machine gave up 104.1, 113.0 and 97.6 MHz and down 106.8, 111.7 and 109.0 MHz, so seed 3 was below the clock there too, and seeds spread by several MHz | admission and rebuild RTL of 4fcf3d4, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3"`; `runs/latency/` section 8 |
 | Out of context, arbiter, buffer and parser together (target 133 MHz) | up 117.1, 133.4 and 115.3 MHz, down 118.6, 115.9 and 117.4 MHz (seeds 1 to 3); the parser of 4507e0b on the same machine gave up 121.4, 126.4, 129.3 and down 119.0, 111.1, 118.3. The worst path of up seed 3 runs from the port select through the record's L4 offset to a LUT RAM write enable | parser RTL of 4fcf3d4, `make ooc-corein COREIN_OOC_SEEDS="1 2 3"` |
 | Size against the requirement's 45,500 LUT estimate | 68,882 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,838 FF, 158 DP16KD at 4fcf3d4; 73,022 TRELLIS_COMB (87%) after packing; rebuilds with payload buffers 20,798, parsers 5,481, MACs 13,334 (637a9af: 68,626 LUTs, 72,722 TRELLIS_COMB). At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 4fcf3d4 and 1ad890a, `make synth`, `make full-resources`, `make pack` |
 
@@ -170,8 +170,8 @@ Measured weaknesses and open targets:
 - Out of context the admission and rebuild (97.3 to 116.9 MHz at 4fcf3d4)
   and the arbiter and parser (115.3 to 133.4 MHz) miss the 133 MHz target set
   a third above their 100 MHz clock on all seeds but one, and upstream seed 2
-  of the admission and rebuild (97.3 MHz) misses the clock itself, on a
-  routing-bound path.
+  of the admission and rebuild (97.3 MHz, seed 3 at 97.6 MHz on 4507e0b)
+  misses the clock itself, on a routing-bound path.
 - The traffic class and ICMPv6 fields of an upstream record hold an earlier
   frame's values when the frame ends before word 1 or word 6 or is a
   fragment; only ICMP errors, which always reach word 6, use them.
