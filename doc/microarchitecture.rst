@@ -898,6 +898,15 @@ their carry is folded back in the next cycle, before the first extra word,
 which holds the ICMPv4 checksum, is formed. ``calc_done`` is set at step 10
 and lets out the later words, which carry the new inner L4 checksum.
 
+The length unit gives the count of message words with the other lengths
+(``size_message_need``, at most the read limit), so that a context compares
+its count of returned words with registers only. The count with this cycle's
+return is a select between two compares, of ``returned`` and of a register
+that holds ``returned`` + 1. The undo decision (``edit_undo``) is registered
+from the check word beside ``udp_zero``; it is read only in steps 6 and 7,
+long after the job's flags last changed, and a simulation check compares it
+there with its inputs.
+
 4.5.5 Checksum steps
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -935,7 +944,9 @@ gets its four start words without a gap. Downstream, the terms choose between
 the zero-checksum UDP case and the others from the captured check word
 itself, because the registered ``udp_zero`` would come a cycle too late. The
 words of the old-address fold land in the upstream L4 sum as a third operand
-beside the step's term, and all of them arrive in ``S_HEAD``.
+beside the step's term, and all of them arrive in ``S_HEAD``. The address sum
+gives each context a fold word register of its own, zero but for that
+context's words, so the fold enters the add without a select.
 
 An ICMP error runs its steps in ``S_HEAD`` and ``S_STREAM`` as given in
 4.5.4, steps 0 to 4 as soon as its lengths are loaded. Downstream, step 5

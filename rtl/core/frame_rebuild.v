@@ -573,6 +573,7 @@ module frame_rebuild #(
     reg         error_job [0:2];
     reg         error_frag [0:2];
     reg         error_tcp  [0:2];
+    reg         error_udp  [0:2];
     reg         short_tcp [0:2];
     reg         error_plain [0:2];
     reg  [7:0]  piece_words [0:2];
@@ -612,6 +613,7 @@ module frame_rebuild #(
         error_job[0]    <= ret_job_error;
         error_frag[0]   <= ret_job_error && ret_job_frag;
         error_tcp[0]    <= ret_job_error && ret_job_proto == 8'd6;
+        error_udp[0]    <= ret_job_error && ret_job_proto == 8'd17;
         // an inner TCP header cut before its checksum is left as it is, and
         // so is the inner L4 header of a later fragment
         short_tcp[0]    <= tcp_cut;
@@ -646,6 +648,7 @@ module frame_rebuild #(
         error_job[1]    <= error_job[0];
         error_frag[1]   <= error_frag[0];
         error_tcp[1]    <= error_tcp[0];
+        error_udp[1]    <= error_udp[0];
         short_tcp[1]    <= short_tcp[0];
         error_plain[1]  <= error_plain[0];
         in_words        <= ip_end[16:3] + {13'd0, ip_end[2:0] != 3'd0};
@@ -667,6 +670,7 @@ module frame_rebuild #(
         error_job[2]    <= error_job[1];
         error_frag[2]   <= error_frag[1];
         error_tcp[2]    <= error_tcp[1];
+        error_udp[2]    <= error_udp[1];
         short_tcp[2]    <= short_tcp[1];
         error_plain[2]  <= error_plain[1];
         out_last[2]     <= out_last[1];
@@ -690,12 +694,21 @@ module frame_rebuild #(
                            : HEAD_WORDS + {7'd0, fragment_up[2]};
     wire [7:0] head_need   = (read_limit < head_words) ? read_limit : head_words;
 
+    // The message sum of an upstream error is complete at the inner
+    // addresses, or at the inner UDP checksum of an edit, which decides
+    // whether the edit is undone. Its words are never more than head_words.
+    wire [7:0] message_words = 8'd13 + {7'd0, error_frag[2]} + {7'd0, error_udp[2] && !error_plain[2]};
+    wire [7:0] message_need  = (read_limit < message_words) ? read_limit : message_words;
+
     // ------------------------------------------------------------------------
     // Old IPv6 address sum, complemented, shared by the contexts
     // ------------------------------------------------------------------------
     wire        fold_valid;
     wire [1:0]  fold_context;
     wire [15:0] fold_value;
+    // the same word for each context, zero for the others, so that the
+    // context adds it without a select
+    wire [63:0] fold_words;
 
     generate
         if (DIRECTION == 0) begin : address_sum
@@ -720,6 +733,8 @@ module frame_rebuild #(
             reg        pair_valid, total_valid, sum_valid;
             reg [1:0]  sum_context;
             reg [15:0] sum_value;
+            reg [63:0] sum_words;
+            integer    w;
             reg [1:0]  pair_context, total_context;
             reg [16:0] pair_a, pair_b;
             reg [17:0] total;
@@ -744,15 +759,20 @@ module frame_rebuild #(
                 total         <= pair_a + pair_b;
                 sum_context   <= total_context;
                 sum_value     <= once[15:0] + {15'd0, once[16]};
+                for (w = 0; w < 4; w = w + 1)
+                    sum_words[16*w +: 16] <= total_valid && total_context == w[1:0]
+                                             ? once[15:0] + {15'd0, once[16]} : 16'd0;
             end
 
             assign fold_valid   = sum_valid;
             assign fold_context = sum_context;
             assign fold_value   = sum_value;
+            assign fold_words   = sum_words;
         end else begin : no_address_sum
             assign fold_valid   = 1'b0;
             assign fold_context = 2'd0;
             assign fold_value   = 16'd0;
+            assign fold_words   = 64'd0;
         end
     endgenerate
 
@@ -1345,6 +1365,7 @@ module frame_rebuild #(
                 .size_cur_limit  (cur_limit),
                 .size_read_limit (read_limit),
                 .size_head_need  (head_need),
+                .size_message_need (message_need),
                 .size_too_short  (too_short[2]),
                 .size_oversize   (oversize[2]),
                 .size_split      (split[2]),
@@ -1368,8 +1389,7 @@ module frame_rebuild #(
                 .field_hop       (field_hop),
                 .field_echo      (field_echo),
                 .field_payload   (field_payload),
-                .fold_valid      (fold_valid && fold_context == g),
-                .fold_value      (fold_value),
+                .fold_value      (fold_words[16*g +: 16]),
                 .map_valid       (DIRECTION ? map_valid && map_context == g
                                             : rest_valid[1] && rest_context[1] == g),
                 .map_type        (DIRECTION ? map_type : map_type_4),

@@ -25,6 +25,7 @@ module rebuild_context #(
     input  wire [7:0]         size_cur_limit,
     input  wire [7:0]         size_read_limit,
     input  wire [7:0]         size_head_need,
+    input  wire [7:0]         size_message_need,
     input  wire               size_too_short,
     input  wire               size_oversize,
     input  wire               size_split,
@@ -53,7 +54,6 @@ module rebuild_context #(
     input  wire [7:0]         field_hop,
     input  wire [1:0]         field_echo,
     input  wire [15:0]        field_payload,
-    input  wire               fold_valid,
     input  wire [15:0]        fold_value,
 
     // ICMP error fields from the shared return path: type and code, then
@@ -166,7 +166,7 @@ module rebuild_context #(
     reg         echo_type, echo_request;
     reg  [15:0] l4_check;
     reg  [63:0] old_address;
-    reg  [7:0]  returned;
+    reg  [7:0]  returned, returned_up;
     reg  [15:0] ip_ident;
     reg         ip_more;
     reg  [12:0] ip_offset;
@@ -287,7 +287,7 @@ module rebuild_context #(
     // ------------------------------------------------------------------------
     reg  [15:0] l4_length, ip_total;
     reg  [2:0]  out_bytes;
-    reg  [7:0]  read_limit, head_need;
+    reg  [7:0]  read_limit, head_need, message_need, stream_need;
     reg         length_ready, shape_bad, too_short, oversize;
 
     wire icmp_echo = echo_type;
@@ -336,6 +336,9 @@ module rebuild_context #(
             l4_length  <= size_l4_length;
             ip_total   <= size_ip_total;
             head_need  <= size_head_need;
+            // an upstream error streams once its message words are in
+            message_need <= size_message_need;
+            stream_need  <= !DIRECTION && is_error ? size_message_need : size_head_need;
             too_short  <= size_too_short;
             oversize   <= size_oversize;
         end
@@ -540,7 +543,14 @@ module rebuild_context #(
     // type changes both sums alike. A zero UDP checksum is found only later
     // and stays as it is, so the context adds the inner sum back in steps 6
     // and 7, which cancels that change.
-    wire        edit_undo = is_error && l4_edit && udp_zero;
+    // edit_undo is registered beside udp_zero from the same check word. It
+    // is read only in steps 6 and 7, long after is_error and l4_edit last
+    // changed (at the take and with the lengths), so it equals
+    // is_error && l4_edit && udp_zero there; the check at the end of the
+    // module holds the simulation to that.
+    reg         edit_undo;
+    always @(posedge clk)
+        edit_undo <= is_error && l4_edit && is_udp && l4_check == 16'd0;
     wire [17:0] edit_up   = {18{step_hot[6] && edit_undo}} & {2'b00, l4_acc[15:0]}
                           | {18{step_hot[7] && edit_undo}} & {15'd0, inner_carry};
     wire [17:0] edit_term = DIRECTION ? edit_down : edit_up;
@@ -869,8 +879,8 @@ module rebuild_context #(
     // undo an edit, and step 8 always, so that calc_done still marks the
     // inner sum final. The undo terms of steps 6 and 7 are in the message
     // sum in the cycle after step 8 and their carry is folded in the next,
-    // ahead of the extra word that carries the checksum.
-    wire [7:0] message_need  = head_need < message_words ? head_need : message_words;
+    // ahead of the extra word that carries the checksum. message_need, the
+    // count of those words, comes from the length unit.
     reg        message_full;
     reg  [5:0] message_trail;
     wire       error_wait    = DIRECTION ? step_hot[5] && !head_trail[TRAIL]
@@ -881,9 +891,10 @@ module rebuild_context #(
                                                        : state == S_STREAM || (state == S_HEAD && calc_open));
     wire summing   = !calc_done && (state == S_STREAM || state == S_HEAD);
 
-    // The old-address words of the fold land in l4_acc beside the terms,
-    // and only in S_HEAD
-    wire [15:0] fold_in = !DIRECTION && fold_valid && state == S_HEAD ? fold_value : 16'd0;
+    // The old-address words of the fold land in l4_acc beside the terms.
+    // fold_value is zero but for a fold word of this context, which comes
+    // only in S_HEAD (checked in the frame rebuild).
+    wire [15:0] fold_in = !DIRECTION ? fold_value : 16'd0;
 
     // a split frame takes the sizes of its first fragment at the start
     wire piece_load = (stream_start && split) || next_go;
@@ -903,6 +914,7 @@ module rebuild_context #(
             buffer_rd    <= 5'd0;
             stock        <= 5'd0;
             returned     <= 8'd0;
+            returned_up  <= 8'd1;
             length_ready <= 1'b0;
             head_in      <= 1'b0;
             head_full    <= 1'b0;
@@ -966,17 +978,18 @@ module rebuild_context #(
             if (stream_start && split)
                 last_left    <= last_load;
             if (ret_valid) begin
-                returned <= returned + 8'd1;
+                returned    <= returned + 8'd1;
+                returned_up <= returned_up + 8'd1;
                 if (ret_body)
                     buffer_wr <= buffer_wr + 5'd1;
             end
             stock <= stock + {4'd0, buffer_put} - {4'd0, pop};
-            head_in <= length_ready && returned >= (!DIRECTION && is_error ? message_need : head_need);
+            head_in <= length_ready && returned >= stream_need;
             head_full <= state != S_IDLE && length_ready
-                         && returned + {7'd0, ret_valid} >= head_need;
+                         && (ret_valid ? returned_up >= head_need : returned >= head_need);
             head_trail <= state == S_IDLE ? 5'd0 : {head_trail[3:0], head_full};
             message_full  <= !DIRECTION && is_error && state != S_IDLE && length_ready
-                             && returned + {7'd0, ret_valid} >= message_need;
+                             && (ret_valid ? returned_up >= message_need : returned >= message_need);
             message_trail <= state == S_IDLE ? 6'd0 : {message_trail[4:0], message_full};
             if (!DIRECTION && is_error && message_trail[5] && calc_step >= 5'd8)
                 message_done <= 1'b1;
@@ -1059,6 +1072,7 @@ module rebuild_context #(
                         state        <= S_HEAD;
                         read_next    <= read_first;
                         returned     <= read_skips;
+                        returned_up  <= read_skips + 8'd1;
                         length_ready <= 1'b0;
                         head_in      <= 1'b0;
                         read_limit   <= first_limit;
@@ -1136,6 +1150,11 @@ module rebuild_context #(
         end
 
 `ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (step_hot[6] || step_hot[7]) && edit_undo != (is_error && l4_edit && udp_zero))
+            $display("ERROR rebuild_context: edit_undo differs from its inputs in step %0d at %0t",
+                     calc_step, $time);
+
     // A context must leave a frame with its buffer empty and no read granted
     // or in flight, because the next frame would take the stale words
     always @(posedge clk)
