@@ -255,7 +255,111 @@ now spread wider by the larger rebuild. No fix was made. Moving the quote and
 Fragment header fields out of the four contexts into one shared unit, as the
 length step was moved before, is the next step to try.
 
-8 Not Checked
+8 Upstream ICMP Error Repair on Fourteen Seeds
+==============================================
+
+The repair of the upstream ICMP error latency (4fcf3d4) was placed against
+the RTL before it (4507e0b) and against the mend of its paths (bf3b891). For
+each tree the commands of section 1 ran for DIRECTION 0 on seeds 1 to 14 side
+by side, and for DIRECTION 1 on seeds 1 to 7 for 4fcf3d4 and bf3b891, on the
+same machine. Seeds 1 to 3 of 4507e0b and 4fcf3d4 give the figures that the
+README gave for them, and the synthesized netlists of bf3b891 are those that
+were placed. Fmax in MHz, target 133, clock 100.
+
+==== ======= ======= =======
+Seed 4507e0b 4fcf3d4 bf3b891
+==== ======= ======= =======
+1    104.09  101.90  106.72
+2    112.96  97.29   106.77
+3    97.64   104.89  109.79
+4    110.00  105.80  105.51
+5    111.01  107.47  103.05
+6    108.80  102.13  105.89
+7    115.05  99.03   112.55
+8    112.08  108.96  110.17
+9    117.34  107.98  109.79
+10   108.73  104.49  106.91
+11   105.16  102.87  107.82
+12   110.63  100.46  107.61
+13   113.84  102.23  111.16
+14   113.82  106.21  109.16
+mean 110.1   103.7   108.1
+==== ======= ======= =======
+
+Below 100 MHz: one seed at 4507e0b, two at 4fcf3d4, none at bf3b891. A rank
+test (Mann-Whitney, 20,000 random permutations) gives U = 167 of 196 and a
+two-sided p of about 0.001 for bf3b891 against 4fcf3d4, and U = 60 and p of
+about 0.08 for bf3b891 against 4507e0b. Downstream, seeds 1 to 7 give 116.92,
+112.20, 111.76, 117.99, 116.02, 113.20 and 120.32 at 4fcf3d4 (mean 115.5) and
+115.85, 113.29, 115.47, 113.86, 106.20, 109.40 and 120.26 at bf3b891 (mean
+113.5). Upstream cell counts (Yosys ``stat``): LUT4 9,366, 9,201 and 9,088;
+CCU2C 797, 818 and 855; TRELLIS_FF 6,455, 6,569 and 6,736.
+
+**Result: not met in full.** The upstream mean is 2.0 MHz (1.8%) below that
+of 4507e0b and its median 107.7 against 110.8 MHz, while its worst seed is
+higher (103.05 against 97.64 MHz). Downstream seed 1 is 1.1 MHz below its
+4fcf3d4 figure and seeds 2 and 3 are above it.
+
+Causes. The worst path of each run was read from the nextpnr report; the
+flip-flop names were taken from a second synthesis of the same RTL in which
+every flip-flop cell is renamed after its output wire before mapping (Yosys
+``rename -wire``), because the mapping drops the names of the registers with
+an asynchronous reset. At 4507e0b five of the fourteen worst paths lie in
+the admission. At 4fcf3d4 all but one lie in the rebuild: three (seeds 1, 7
+and 12) run from a context flag through the smaller of ``head_need`` and the
+message word count (a compare and a select), the add of the return valid
+and the compare into ``message_full`` or ``head_full``, with one 2.8 to
+3.0 ns hop; of the others, those read in full (seeds 2, 4, 6 and 8) run from
+``state`` or ``udp_zero`` into the buffer word count, the old-address fold
+select of ``l4_acc`` and the step-run term. The mend takes these off the
+contexts:
+
+- the length unit gives the message word count with the other lengths
+  (``size_message_need``), and a context registers it and the count it
+  streams at;
+- the counts with this cycle's return select between compares of
+  ``returned`` and of a register that holds ``returned`` + 1;
+- the undo flag of a zero UDP checksum is registered from the check word;
+- the address sum gives each context its own fold word register, so the
+  fold enters ``l4_acc`` without the state select.
+
+The unit logs of both directions are byte-identical to those of 4fcf3d4, and
+cases error_latency, frag_errors and latency give the same worst frames
+(1,858.1, 1,910.5 and 1,923.0 ns). At bf3b891 the worst paths are spread
+over the classes that lay behind them: the return path's count of an error's
+header words into the lane valid (seeds 1, 2, 9 and 14, 9.1 to 9.4 ns with
+3.2 ns of logic), a context's drop decision through the done arbitration
+into the relay release registers (seeds 3, 8, 10 and 11), the admission (6
+and 7), the contexts' step-run term through the undo flag (4 and 12) and
+their own control (5), and the error sums of the return path (13).
+
+The figure moves with the netlist's names alone. The renamed synthesis of
+bf3b891, with the same logic, gives a mean of 104.5 MHz on the same seeds
+(two below 100 MHz), and that of an intermediate tree 103.8 against 105.8.
+A change of 2 to 4 MHz in the mean over fourteen seeds is therefore not
+shown by one netlist.
+
+The following variants were placed on the same seeds and not kept (mean
+MHz, seeds below 100 MHz).
+
+============================================================== ===== =====
+Variant                                                        Mean  Below
+============================================================== ===== =====
+message word count from the length unit only                   100.3 6
+with the ``returned`` + 1 compares                             105.8 0
+the same with the read counts as tables of constants           104.6 1
+read bounds registered with their compares (at the take, or    95.9, 14, 11
+from the registered flags), with the two above                 96.2
+bf3b891 with the error word count of the return path as a      106.8 0
+table of constants
+bf3b891 with step 8 taken from the one-hot step register       106.6 0
+============================================================== ===== =====
+
+The registered read bounds made every context about 140 LUT4 and 55
+flip-flops larger, and their worst paths moved to the done arbitration and
+the admission with 8 to 10 ns of routing.
+
+9 Not Checked
 =============
 
 Only seeds 1 and 2 were run before section 7, and the unchanged downstream

@@ -73,7 +73,8 @@ except the 8 us hold of a later fragment that arrives before its first.
 At 4fcf3d4 every top-level case passes, cases latency, error_latency and
 frag_errors included (worst 1,923.0, 1,858.1 and 1,910.5 ns against the
 2 us limit; the last two send four upstream ICMP errors of every quote shape
-that end together). The full-size
+that end together; at bf3b891 the ten CI cases and cases latency and
+icmp_errors pass, and the three give the same worst frames). The full-size
 design does not place and route, so no clock is met on the device and no
 bitstream exists; at 4fcf3d4 it fills 87% of the TRELLIS_COMB after packing.
 The design has not been placed since 0cb48bc.
@@ -92,7 +93,7 @@ The design has not been placed since 0cb48bc.
 | Verdicts of the specification's frame classes and port sets | k = 0 rules with PSID offsets keep every port (case port_sets, 137 checks); zero-checksum IPv6 UDP malformed, group MAC addresses unsupported unless ARP or ND, IHL below 5 malformed, a too_big DF first fragment frees its tracker entry (case verdicts, 115 checks) | 637a9af, `make tb-top` |
 | Rebuild drain and TX reset accounting | a context never takes a job with words in its buffer (monitor in the admission and rebuild testbench, drain rounds both ways, planted drain fault caught); a TX reset at any of 128 instants around a frame's end gives whole-and-sent or cut-and-dropped | 637a9af, `make test-coreout`, `make test-mac` |
 | FLASH_REBOOT after a core reset | refused with command_error after a reset inside an erase, a page transfer or a program, until a poll reads the flash idle; taken after it (587 checks) | 637a9af, `make test-review` |
-| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86 error frames and 20 TCP fragment quotes, down 97 in test-coreout, about 616 and 532 in test-corein), the record's traffic class and ICMPv6 fields checked on every record; planted faults 31 of 31 (corein) and 37 of 37 (coreout) caught, one former coreout row (a check-word load that upstream TCP errors never read) marked equivalent and skipped | case icmp_errors at 4fcf3d4; 67b461d, `make test-corein test-coreout mutants-corein mutants-coreout` |
+| ICMP errors with their inner headers (RFC 7915 4.2, 4.3, 5.2, 5.3) | case icmp_errors 30 of 30 checks; unit tests against the reference model with error batches both ways (up 86 error frames and 20 TCP fragment quotes, down 97 in test-coreout, about 616 and 532 in test-corein), the record's traffic class and ICMPv6 fields checked on every record; planted faults 31 of 31 (corein, 67b461d) and 38 of 38 (coreout, bf3b891) caught, one former coreout row (a check-word load that upstream TCP errors never read) marked equivalent and skipped | case icmp_errors at 4fcf3d4; 67b461d and bf3b891, `make test-corein test-coreout mutants-corein mutants-coreout` |
 | Design review of the newer units (R23 to R30) | 8 findings, all fixed, each with a test in CI that fails with its fault planted back (`make test-review`, `test-mgmt`, `test-flash-boot`): a later IPv4 fragment with DF set dropped as too_big without a reply (R26), the boot image check of the configuration clock (R27), one pending mailbox trim per port (R28), the tracker's allocation number checked by waiting fragments (R29) | c87ed20; R26 to R29 at fa5fc95 and f6d06d7, see `doc/design_review.rst` |
 | 256 worst-case rules loaded at the top level (rules256, design review R7) | 43 checks pass, 23 min | 0cb48bc, `build/tbtop/obj/Vrelay_top tests/cases/rules256.vec` |
 | Domain resets at the top level | each RX port, TX, lookup and SRAM reset alone in mid-traffic, the first frame or access after release, a board reset, both accounting identities and every counter (1,612 and 268 checks) | 7a4315a, `make tb-top` |
@@ -119,7 +120,7 @@ The design has not been placed since 0cb48bc.
 | What | Figure | Commit, command |
 |---|---|---|
 | Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 70 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
-| Out of context, admission and rebuild (target 133 MHz) | not met, and one seed below the 100 MHz clock: up 101.9, 97.3 and 104.9 MHz, down 116.9, 112.2 and 111.8 MHz (seeds 1 to 3). The worst path of up seed 2 runs from a context's drop test to its buffer word count, 7.8 ns of its 10.3 ns routing. The same command at 4507e0b on this machine gave up 104.1, 113.0 and 97.6 MHz and down 106.8, 111.7 and 109.0 MHz, so seed 3 was below the clock there too, and seeds spread by several MHz | admission and rebuild RTL of 4fcf3d4, `make ooc-coreout COREOUT_OOC_SEEDS="1 2 3"`; `runs/latency/` section 8 |
+| Out of context, admission and rebuild (target 133 MHz) | not met on any seed. Upstream, seeds 1 to 14: 106.7, 106.8, 109.8, 105.5, 103.1, 105.9, 112.6, 110.2, 109.8, 106.9, 107.8, 107.6, 111.2 and 109.2 MHz, mean 108.1, none below the 100 MHz clock; before the upstream ICMP error latency repair (4507e0b) mean 110.1 with one seed at 97.6, right after it (4fcf3d4) mean 103.7 with two below the clock. Downstream, seeds 1 to 3: 115.9, 113.3 and 115.5 MHz (4fcf3d4: 116.9, 112.2 and 111.8; seeds 1 to 7 mean 113.5 against 115.5) | admission and rebuild RTL of bf3b891, the synthesis and place-and-route commands of `make ooc-coreout`, upstream on seeds 1 to 14 and downstream on seeds 1 to 7; `runs/ooc_coreout/` section 8 |
 | Out of context, arbiter, buffer and parser together (target 133 MHz) | up 117.1, 133.4 and 115.3 MHz, down 118.6, 115.9 and 117.4 MHz (seeds 1 to 3); the parser of 4507e0b on the same machine gave up 121.4, 126.4, 129.3 and down 119.0, 111.1, 118.3. The worst path of up seed 3 runs from the port select through the record's L4 offset to a LUT RAM write enable | parser RTL of 4fcf3d4, `make ooc-corein COREIN_OOC_SEEDS="1 2 3"` |
 | Size against the requirement's 45,500 LUT estimate | 68,882 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,838 FF, 158 DP16KD at 4fcf3d4; 73,022 TRELLIS_COMB (87%) after packing; rebuilds with payload buffers 20,798, parsers 5,481, MACs 13,334 (637a9af: 68,626 LUTs, 72,722 TRELLIS_COMB). At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 4fcf3d4 and 1ad890a, `make synth`, `make full-resources`, `make pack` |
 
@@ -167,11 +168,22 @@ Measured weaknesses and open targets:
   That guard holds in every run, but the worst supply gap it must cover
   (a context's body burst behind up to 15 header bursts, about 780 ns
   upstream) is derived from the code and not proven or tested on its own.
-- Out of context the admission and rebuild (97.3 to 116.9 MHz at 4fcf3d4)
-  and the arbiter and parser (115.3 to 133.4 MHz) miss the 133 MHz target set
-  a third above their 100 MHz clock on all seeds but one, and upstream seed 2
-  of the admission and rebuild (97.3 MHz, seed 3 at 97.6 MHz on 4507e0b)
-  misses the clock itself, on a routing-bound path.
+- Out of context the admission and rebuild (103.1 to 120.3 MHz at bf3b891)
+  and the arbiter and parser (115.3 to 133.4 MHz at 4fcf3d4) miss the
+  133 MHz target set a third above their 100 MHz clock on all seeds but one.
+- The upstream ICMP error latency repair still costs the upstream admission
+  and rebuild about 2 MHz out of context: over seeds 1 to 14 the mean is
+  108.1 MHz at bf3b891 against 110.1 MHz before the repair (4507e0b), the
+  median 107.7 against 110.8 (rank test p about 0.08), though the worst seed
+  is higher (103.1 against 97.6 MHz). The repair adds read and streaming
+  control to every context (the lead read class, header reads kept while
+  streaming, the message word count), and after the mend of its longest
+  paths the worst paths lie in the return path's count of an error's header
+  words, the done arbitration into the relay release, the admission and the
+  contexts' step-run term. A renamed netlist of the same logic moves the
+  mean by 3.6 MHz, so one netlist does not show a change of that size; the
+  former mean is not reached. Downstream seed 1 is 1.1 MHz below its
+  4fcf3d4 figure.
 - The traffic class and ICMPv6 fields of an upstream record hold an earlier
   frame's values when the frame ends before word 1 or word 6 or is a
   fragment; only ICMP errors, which always reach word 6, use them.
