@@ -83,7 +83,7 @@ The design has not been placed since 0cb48bc.
 
 | What | Figure | Commit, command |
 |---|---|---|
-| CI: lint, every unit test, model and driver tests, pin and document checks, RGMII receive delay-line check, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 28 targets pass in 9 min 21 s on this machine (13 min 4 s at 637a9af with other work running); the top-level CI cases hold 2,917 checks | 67b461d, `bash .ci/run` in a fresh clone with an empty HOME |
+| CI: lint, every unit test, model and driver tests, pin and document checks, RGMII receive delay-line check, crossing check on a small design, planted faults, design review checks, top-level CI cases, synthesis and packing | all 28 targets pass in 9 min 48 s on this machine (9 min 21 s at 67b461d); the top-level CI cases hold 2,917 checks | bf3b891, `bash .ci/run` in a fresh clone with an empty HOME |
 | Top-level testbench, CI cases (smoke, exceptions, bad_fcs, domain_resets, core_reset, bucket_readback, error_latency, frag_errors, port_sets, verdicts) | 2,917 checks, 0 failed | 4fcf3d4, the testbench binary of `make tb-top-build` on each CI case; the same in `make tb-top` of the CI run at 67b461d |
 | Top-level testbench, all cases | all 27 cases pass in full (5,317 checks): accounting, bad_fcs, bucket_readback, core_reset, dmr, domain_resets, drops, egress, error_latency, exceptions, flash_update, frag_errors, frag_tracker, fragments, frame_sizes, hop_limit, icmp_errors, latency, mailbox, mtu, no_rule, port_sets, punt, rule_commit, rules256, smoke, verdicts | 4fcf3d4, the testbench binary of `make tb-top-build` on each case of `tests/cases/`, one process per case |
 | Latency, last byte in to first byte out, 2 us limit with idle egress (design review R3, R4, R18) | case latency (every ingress port busy, 64 and 1518 bytes, both directions, then with an egress flooded): 0 of 72 frames above 2 us, worst 1,923.0 ns, mean 1,661.1 ns; cases error_latency and frag_errors (four ICMP errors ending in the same cycle on the four ports of a pipeline, each to an idle port; upstream every quote shape of the specification's ICMP errors, whole and behind an inner Fragment header, downstream TCP, UDP and echo): 0 of 304 above 2 us, upstream worst 1,910.5 ns (UDP first fragment with a zero checksum), downstream worst 1,767.4 ns; seeds 2 to 4 worst 1,928.3 ns | 4fcf3d4, the cases through the testbench binary of `make tb-top-build`; stage split by `--stages` and `tools/latency_stages.py`, see `runs/latency/` (sections 6 and 8) and the specification, Measured latency |
@@ -122,7 +122,7 @@ The design has not been placed since 0cb48bc.
 | Full-size place and route, every clock met on the committed seed and one other | not met: no seed of any run has finished routing, and since the ICMP error translation no seed has finished placement. Run 12 (78% TRELLIS_COMB): core_clk estimates 65.7, 65.8, 56.0 and 65.1 MHz, router2 turns at 16,058 to 16,426 overused wires on all four seeds. Run 13 (92%) and, after the smaller rebuild and MAC, run 14 (85%, 1ad890a) and run 15 (86%, 0cb48bc with `-nowidelut`): the static placer's strict legalisation did not finish in 60 to 70 minutes on any seed; HeAP on the run 14 netlist could not place a reset synchronizer flip-flop of RX port 2 in 10,001 attempts. No routed timing, bitstream or routed crossing check. | run 12: netlist of e421197, flow of bd4260e; run 13: bab895a; run 14: 1ad890a; run 15: 0cb48bc; each `make synth` and `make -j4 full-pnr PNR_SEEDS="1 2 3 4"`; see `runs/full_size/` |
 | Out of context, admission and rebuild (target 133 MHz) | not met on any seed. Upstream, seeds 1 to 14: 106.7, 106.8, 109.8, 105.5, 103.1, 105.9, 112.6, 110.2, 109.8, 106.9, 107.8, 107.6, 111.2 and 109.2 MHz, mean 108.1, none below the 100 MHz clock; before the upstream ICMP error latency repair (4507e0b) mean 110.1 with one seed at 97.6, right after it (4fcf3d4) mean 103.7 with two below the clock. Downstream, seeds 1 to 3: 115.9, 113.3 and 115.5 MHz (4fcf3d4: 116.9, 112.2 and 111.8; seeds 1 to 7 mean 113.5 against 115.5) | admission and rebuild RTL of bf3b891, the synthesis and place-and-route commands of `make ooc-coreout`, upstream on seeds 1 to 14 and downstream on seeds 1 to 7; `runs/ooc_coreout/` section 8 |
 | Out of context, arbiter, buffer and parser together (target 133 MHz) | up 117.1, 133.4 and 115.3 MHz, down 118.6, 115.9 and 117.4 MHz (seeds 1 to 3); the parser of 4507e0b on the same machine gave up 121.4, 126.4, 129.3 and down 119.0, 111.1, 118.3. The worst path of up seed 3 runs from the port select through the record's L4 offset to a LUT RAM write enable | parser RTL of 4fcf3d4, `make ooc-corein COREIN_OOC_SEEDS="1 2 3"` |
-| Size against the requirement's 45,500 LUT estimate | 68,882 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,838 FF, 158 DP16KD at 4fcf3d4; 73,022 TRELLIS_COMB (87%) after packing; rebuilds with payload buffers 20,798, parsers 5,481, MACs 13,334 (637a9af: 68,626 LUTs, 72,722 TRELLIS_COMB). At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 4fcf3d4 and 1ad890a, `make synth`, `make full-resources`, `make pack` |
+| Size against the requirement's 45,500 LUT estimate | 68,882 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 55,838 FF, 158 DP16KD at 4fcf3d4; 73,022 TRELLIS_COMB (87%) after packing (bf3b891: 73,190, 87%, in its CI run); rebuilds with payload buffers 20,798, parsers 5,481, MACs 13,334 (637a9af: 68,626 LUTs, 72,722 TRELLIS_COMB). At 1ad890a 67,768 LUTs after synthesis (LUT4 + 2 x CCU2C + 6 x LUT RAM), 54,793 FF, 158 DP16KD; 71,748 TRELLIS_COMB (85%) after packing (b2eb841: 72,960 LUTs, 92%). The rebuilds with their payload buffers hold 21,092 against 6,000, the eight MACs with their core-side slices 13,325 against 16,000, the register bus with counters, flash updater and mailbox 5,274 against 3,000, the units outside the estimate table 7,091 | 4fcf3d4 and 1ad890a, `make synth`, `make full-resources`, `make pack` |
 
 ## Known issues
 
